@@ -1,0 +1,39 @@
+Aegina-OCM design review
+========================
+
+The architecture was reviewed before design work by reviewers who had no part
+in it and were given only the requirements and the architecture. Each finding
+is a failing case that they worked through and showed. Findings R1 to R10 come
+from the first review and S1 to S5 from a second review of the revised
+architecture. Every fix is part of the specification, and the last column
+names the run or check that covers it.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 5, 33, 8, 30, 24
+
+   "R1", "With valid/ready across a boundary registered on both sides, ``rsp_ready`` reaches the slice two cycles late, so a held response is overwritten and a port waits for ever. Credits with one or two buffer entries cap a slice at 0.78 or 1.60 accesses a cycle.", "high", "Credits across the slice boundary (``req_credit``, ``rsp_credit``), with input slots, response entries and output queue sized for the credit loop (now 6, 6 and 12, see S5).", "``ocm_top_tb`` workload and backpressure, ``ocm_slice_tb`` credits, order model"
+   "R2", "``presetn`` at 2 ``pclk`` + 3 ``clk`` cycles (12.1 ns) after an odd number of accesses lets the ``clk`` side leave reset before the ``pclk`` toggle clears, and one or two spurious register accesses follow.", "high", "Minimum lengths counted in the slower clock: ``presetn`` 5 ``pclk`` cycles (25 ns), ``rst_n`` 40 ``clk`` cycles (28.6 ns).", "``ocm_top_tb`` reset_apb, reset_core and reset_both, four-state reset simulation"
+   "R3", "A core reset during an APB access clears both toggles, so the access ends as if acknowledged, with stale read data, and a write is lost without notice.", "medium", "A pending mark in the ``pclk`` domain, cleared only by ``presetn``. The interrupted access ends after the core reset with ``apb_pslverr`` = 1 and no effect.", "``ocm_top_tb`` reset_core"
+   "R4", "An out-of-range address has no ordered way back. Answered at the top it overtakes an older response, and sent on by its slice bits it overwrites a valid word. With three banks, bank code 3 maps nowhere.", "medium", "``req_error`` on the slice request, answered by the slice in issue order without a bank access. A bank field of ``BANKS`` or more is an address error.", "``ocm_top_tb`` addr_error, ``ocm_slice_tb`` addr_error"
+   "R5", "The write-back issued in the cycle the comparator first saw the corrected words, so a faulty corrector could store a double error in a correctable word.", "medium", "Write-back at *t* + 6 only after agreement, none on disagreement (with ``rsp_error`` = 1), cancel window widened to writes issued in *t* + 2 to *t* + 6.", "bank model, ``ocm_slice_tb`` writeback_race, ``ocm_top_tb`` collide"
+   "R6", "A field self-test makes a real disagreement and raises the fault line, 28 times for a full test, and cannot be told from a comparator fault.", "medium", "Self-test events are marked and kept off the fault line, and the response uses the first corrector. The exact-difference rule of S3 completes the fix.", "``ocm_top_tb`` selftest, ``ocm_slice_tb`` selftest"
+   "R7", "With 12 um margins on all sides, a 48 um spine and upright log macros, the die is 548 x 322 um (1.70:1). The crossing count of 1,250 left out about 220 event and configuration wires.", "medium", "North and south margins near zero, a cell-free column at the spine's centre, 1,470 crossing wires. Rotating the log macros was withdrawn under S2, and the die is 560 x 306 um.", "floorplan check script, global-route congestion at the spine's centre"
+   "R8", "With the IR drop split 1.0% slice and 2.0% top, the macro rows alone (2.2 W/mm\ :sup:`2`) give about 3.7% at the top with one feed point per bump, and 1.8% with points across the pad, while a slice fed on its pins uses about 0.2%.", "medium", "Split 0.6% slice and 2.4% top, each bump as several points across its pad, M8 and M9 pitch over the macro rows from the slice's measured current.", "sign-off IR analysis at both levels, IR split script"
+   "R9", "A cell derate for the typical-only macro views replaced the global one, so the aging derate missed the macros and clock-to-output was timed at 240 ps instead of 249 ps.", "medium", "The grade sets 1.144 late and 0.90 early on the macros' own cells.", "grade script's timing report of the macro arcs, sign-off constraint check"
+   "R10", "Four ports writing bad words in consecutive cycles give 12 events a cycle against one record out, each single-bit error costs at least four records and a drain takes about 140 cycles, so 1% injection in the sustained run loses records after about 6,000 cycles.", "low", "Sustained and burst capacity stated in the interface. Injection runs apart from the throughput run in bursts within capacity, and a separate run fills the queue and the log.", "``ocm_top_tb`` inject and overflow"
+   "S1", "Synthesis can merge the two decoder or corrector copies, which compute the same function of the same inputs. A fault in the shared logic then reaches both, and the comparator sees agreement.", "high", "Each copy with its registers is its own module instance (``ocm_secded_syndrome``, ``ocm_secded_correct``), kept as a hierarchy boundary in synthesis. A script checks that both copies exist in every final netlist.", "decoder-copy check script on the synthesized and routed netlists, ``ocm_top_tb`` selftest"
+   "S2", "Log macros at R90 cannot be manufactured in a FinFET process, whose gates have one fixed orientation.", "high", "Macros only at R0, MX, MY and R180. The spine is at least 42 um plus clearance (44 um), and the die is about 560 x 306 um.", "floorplan check script (macro orientation), sign-off DRC"
+   "S3", "A self-test accepting any difference hides a real double error, whose syndrome with one inverted bit can look like a single-bit error to the second decoder, and it hides a faulty first corrector.", "high", "Exact-difference rule. Masks, response and correction come from the first decoder and corrector, and a self-tested read is not written back.", "``ocm_top_tb`` selftest (against a real double error), ``ocm_slice_tb`` selftest"
+   "S4", "An event with one error class per word hides a single-bit error in one lane behind a double error in another.", "medium", "Separate single-bit and uncorrectable lane masks plus a disagreement flag in every event and record.", "``ocm_top_tb`` inject (single in lane 0 with double in lane 2), ``ocm_slice_tb`` errors"
+   "S5", "With four slots and four response entries, each credit loop of four cycles is already full, and any pipeline stage in the spine caps a slice at four accesses in five cycles.", "medium", "6 request slots, 6 response entries per slice and a 12-entry output queue, which cover loops of up to 6 cycles.", "order model, ``ocm_top_tb`` workload, ``ocm_slice_tb`` credits"
+
+The reviews also worked through and found sound: head-of-line saturation near
+2.62 accesses a cycle, the order-queue argument that no two ports wait on each
+other's slices, the write-back priority and two reads of one row before its
+write-back lands, the uncontended latency of 10 cycles at the top and 6 in the
+slice, the 28-checker count, the macro sizes and timing, the slice outline at
+62%, the pin counts on the slice edge and on the south and east edges of the
+top, M7 use over the bottom slices and the centre channel, the per-stage
+timing with the 9.2% derate, and the clock insertion estimate of about 550 of
+650 ps.

@@ -1,0 +1,469 @@
+Aegina-OCM specification
+========================
+
+Aegina-OCM is a shared on-chip SRAM of 128 KiB for the safety domain of an
+automotive central-compute SoC, designed for ASIL-D. Four initiator ports from
+the SoC's safety-domain NoC reach four slices through a pipelined crossbar.
+Every stored word is 288 bits wide and consists of four lanes, each holding 64
+data bits and 8 check bits of a (72,64) Hsiao SECDED code. The initiators
+compute the check bits, and the block carries them unchanged to the SRAM and
+back, so the protection covers the whole path between initiator and memory.
+
+The code is checked at each hop of a write and on each SRAM read. Single-bit
+errors are corrected on read and the corrected word is written back, idle
+banks are scrubbed, and every detected event is stamped with its cycle and
+logged in time order. Uncorrectable errors, disagreements between duplicated
+checkers and lost events raise the fault line to the SoC's safety manager.
+
+The block is implemented in the ASAP7 PDK for 1.4 GHz at SS, 0.63 V and 100 C,
+under an aging grade, as two levels: a hardened slice (``ocm_slice``) placed
+four times, and the top (``ocm_top``). The ports, registers, code matrix and
+event formats are defined in *Aegina-OCM interface*, and the SoC's view of
+pins, clocks, power and hand-off views in *Aegina-OCM integration notes*.
+
+Operation
+---------
+
+An initiator presents a request on its port with a byte address and, for a
+write, a 288-bit word. The port registers the request and checks the write
+data. The crossbar keeps one request at the head of each port's queue, and one
+round-robin arbiter per slice grants one port a cycle. The granted request is
+registered at the crossbar output, checked again and sent to the slice chosen
+by the address. Slices are interleaved on consecutive 32-byte words, so a
+linear stream spreads over all four.
+
+A slice accepts one request a cycle into its input slots, checks write data a
+third time and issues requests strictly in arrival order. A write stores the
+word as received. A read goes through two independent syndrome decoders and
+two correctors, and a comparator checks that both copies agree. The response
+carries the first corrector's word. Responses return through a buffer per
+slice at the top, and each port delivers its responses in its own request
+order, whatever slices they came from.
+
+Under uniform random addresses, a head-of-line crossbar with four ports and
+four slices saturates near 2.62 accesses a cycle (estimate from a cycle model
+of the arbitration). The required sustained rate is 2.4 accesses a cycle over
+the four ports. An uncontended read returns 10 cycles after it is accepted at
+a NoC port, and 6 cycles after it reaches the slice.
+
+When a read finds a single-bit error and both correctors agree, the corrected
+word is written back one cycle after the comparison, which costs the bank one
+cycle. A scrubber per bank reads the next row in a cycle when the bank is idle
+and the programmed interval has elapsed, and handles what it finds like a
+request read, without sending a response. After a core reset each slice
+writes all-zero codewords into all rows (256 cycles, all banks in parallel)
+before the ports accept requests.
+
+A request outside the address map gets an error response and no access. It
+still travels to a slice, which answers it in issue order, so that the
+response keeps its place in the port's order.
+
+Levels, clocks and modes
+------------------------
+
+.. csv-table::
+   :header: "Item", "Name", "Value or use"
+   :widths: 22, 22, 56
+
+   "top level", "``ocm_top``", "RTL top and sign-off configuration of the top"
+   "partition", "``ocm_slice``", "hardened once, instances ``u_slice0`` to ``u_slice3``"
+   "core clock", "``clk``", "1.4 GHz (714 ps) in ``func``, 100 MHz in ``shift``"
+   "APB clock", "``pclk``", "200 MHz in ``func``, asynchronous to ``clk``, 100 MHz in ``shift``"
+   "core reset", "``rst_n``", "active low, asserted asynchronously, synchronized inside"
+   "APB reset", "``presetn``", "active low, synchronized inside the ``pclk`` domain"
+   "modes", "``func``, ``shift``", "``shift`` has ``scan_en`` = 1 by case analysis"
+   "sizing parameter", "``ocm_pkg::BANKS``", "banks per slice, 4 (2 to 4 accepted after trial synthesis)"
+
+``BANKS`` is a package constant and is never overridden per instance. The
+slice has a single clock, ``clk``. All APB state that the core uses is held in
+the core domain at the top and reaches the slices as quasi-static
+configuration ports.
+
+Every flop is a scan flop. Flops use synchronous reset, because the ASAP7 scan
+flop has no reset pin. Clock gates take ``scan_en`` as their test enable. The
+chains are stitched by location after a first placement, one clock per chain,
+with at most about 1,500 flops per chain. A slice has 8 chains and the top 15
+``clk`` chains and one ``pclk`` chain, 48 chains at the top's ports.
+
+Data format and code
+--------------------
+
+Lane *l* occupies word bits 72\ *l* + 71 down to 72\ *l*, with data in the
+low 64 bits and check bits in the high 8. The code is the (72,64) Hsiao code
+whose data columns are the 56 three-bit subsets of the 8 check positions in
+lexicographic order followed by the 8 cyclic runs of five. Every column has
+odd weight and every check row covers 26 data bits, which keeps the parity
+trees balanced at 26 inputs. All-zero data with all-zero check bits is a
+codeword, which is what initialization writes and what a write response
+carries. The full matrix and the decode rule are given in *Aegina-OCM
+interface*.
+
+The word address is ``addr[16:5]``. The two lowest fields select the slice and
+the bank, and the row is above them, so consecutive words go to different
+slices and words four apart to different banks. With 4 slices, 4 banks and 256
+rows of 32 data bytes the map covers 128 KiB.
+
+Top units
+---------
+
+.. csv-table::
+   :header: "Unit", "Function"
+   :widths: 24, 76
+
+   "port stage (x4)", "2-entry skid buffer and a register on each NoC request, crossbar input checker"
+   "crossbar", "one head-of-line request per port, one round-robin arbiter per slice, 4:1 request muxes, an output register per slice with the crossbar output checker, 6 request credits per slice"
+   "response path", "6-entry response buffer per slice, a 16-entry order queue of slice indices per port, 4:1 response mux, port output register with skid buffer"
+   "fault collection unit (FCU)", "time stamp counter, event capture from all 28 checkers, 32-entry event queue, log writer into two 256x64 macros, fault line"
+   "APB bridge", "APB4 slave in ``pclk``, request and acknowledge toggles through 2-flop synchronizers, register file in ``clk``"
+   "reset and clock", "reset synchronizers, the core reset pipeline to the slices, initialization status"
+
+A port accepts a request only while its order queue has a free entry. Each
+order queue entry names the slice that owes the next response, and a port
+takes a response only from the slice at the head of its queue. Responses stay
+in order per port even when the NoC holds ``rsp_ready`` low. Because every
+slice accepts requests in global time order and issues them in arrival order,
+two ports can never wait on each other's slices.
+
+Slice units and pipeline
+------------------------
+
+.. csv-table::
+   :header: "Unit", "Function"
+   :widths: 24, 76
+
+   "input stage", "6 request slots including the input register, slice input checker"
+   "issue", "in-order issue, per-bank priority of initialization, write-back, request, scrub"
+   "bank (x BANKS)", "SRAM wrapper over two 256x128 and one 256x32 macros, read register, two syndrome decoders, two correctors, comparator, bank checker"
+   "scrubber (one per bank)", "reads the next row in an idle bank cycle once the interval has elapsed"
+   "initializer", "writes all-zero codewords to all rows after reset, banks in parallel"
+   "output queue", "12 entries, held until a response credit is available"
+
+The pipeline of an uncontended read is given below, with *t* the cycle in
+which the request is valid at the slice port.
+
+.. csv-table::
+   :header: "Cycle", "Stage"
+   :widths: 10, 90
+
+   "*t*", "request valid at the slice port (the top's crossbar output register)"
+   "*t*\ +1", "input register, in-order issue, bank select and priority, macro pins driven, macro samples at the end of the cycle"
+   "*t*\ +2", "macro clock-to-output, read register beside the bank"
+   "*t*\ +3", "two independent syndrome decoders per lane, two syndrome registers"
+   "*t*\ +4", "two correctors, two corrected-word registers"
+   "*t*\ +5", "comparison of syndromes and corrected words, bank select, output register, write-back request"
+   "*t*\ +6", "response at the slice port, write-back drives the macro"
+
+A request issues only while the responses in flight, those queued and those
+owed to requests still in the input slots fit into the 12-entry output queue.
+A request waits one cycle when its bank has a write-back in that cycle. A
+response leaves the slice only with a response credit, and otherwise waits in
+the output queue, which is bypassed when it is empty and a credit is
+available.
+
+The write-back is requested only after the comparator has seen both corrected
+words agree, so that a faulty corrector can never turn a correctable word into
+a stored double error. On a disagreement nothing is written back and the
+response is flagged as an error. A pending write-back is dropped when a write
+to the same bank and row issues after the read (cycles *t*\ +2 to *t*\ +6),
+because the new data must win. A read of the row that issues before the
+write-back lands sees the old word, corrects it again and logs a second event.
+Scrub reads use the same path and the same cancel rule.
+
+At the top, a read accepted at a NoC port in cycle *T* is in the port stage
+register at *T*\ +1, in the crossbar output register (slice cycle *t*) at
+*T*\ +2, at the slice port at *T*\ +8, in the top's response buffer at
+*T*\ +9, and valid at the NoC port at *T*\ +10.
+
+Flow control across the slice boundary
+--------------------------------------
+
+Every slice port is registered on both sides of the boundary. A ready signal
+would reach the sender two cycles late, so the boundary uses credits. The
+slice returns a one-cycle ``req_credit`` pulse for each input slot that it
+frees, and the top returns ``rsp_credit`` for each response buffer entry that
+it frees.
+
+A request credit makes a loop of four cycles. The request is in the crossbar
+output register in cycle *t* and in the slice input register at *t*\ +1,
+where it can issue and free its slot. The credit pulse is in the slice's port
+register at *t*\ +2 and in the top's register at *t*\ +3, where the arbiter
+can use it to load the next request into the crossbar output register for
+*t*\ +4. The response credit loop has the same four registers. A sender
+that must send one item a cycle needs as many credits as the loop has cycles.
+With 6 request slots and 6 response entries, each loop can grow to 6 cycles,
+which leaves room for two pipeline stages in the spine (one each way, or two
+on one path) without losing throughput.
+
+The output queue must hold every response between issue and departure. Five
+cycles pass from issue to the output register, and a response credit loop of
+up to six cycles can hold a response back, so 12 entries cover both with one
+to spare.
+
+Checkers and the FCU
+--------------------
+
+There are 12 + 4 x ``BANKS`` checkers, 28 with four banks: a crossbar input
+checker per port, a crossbar output checker and a slice input checker per
+slice, and one bank checker per bank. Each checker has two decoders, each in
+its own module instance (``ocm_secded_syndrome``, and ``ocm_secded_correct``
+for the correctors) so that synthesis cannot merge them, and a comparator. A
+hop checker only checks. Data with an error passes on unchanged and is
+corrected when it is read. A bank checker checks every macro read, request or
+scrub.
+
+A checker reports at most one event a cycle, carrying separate lane masks for
+single-bit and uncorrectable errors, a disagreement flag, the self-test and
+scrub flags, the initiator port and the word address. Separate masks keep a
+single-bit error in one lane visible next to a double error in another.
+
+An APB self-test makes the second decoder of a chosen checker see one
+syndrome bit inverted in one lane on its next check. The comparator accepts
+only that exact difference. Any other difference, including none, is a
+disagreement. During a self-tested check the masks, the response and any
+correction come from the first decoder and corrector, and nothing is written
+back, so a real error found by a self-tested check is still reported in full.
+
+Every event path to the FCU has the same latency, so arrival order is
+detection order. The FCU stamps each event with its detection cycle, queues up
+to 32 events and writes one 128-bit record a cycle across the two log macros.
+Records are in time order and, within a cycle, in checker order. The log is a
+256-record FIFO drained over APB. When the queue or the log is full, further
+events are counted as lost. The fault line is raised by an uncorrectable
+error, a disagreement or a lost event, and stays high until it is cleared over
+APB.
+
+Memories
+--------
+
+.. csv-table::
+   :header: "Macro", "Wrapper", "Count", "Use", "Size (um)", "Power (mW)"
+   :widths: 20, 16, 16, 18, 16, 14
+
+   "``fakeram_256x128``", "``sram_256x128``", "2 per bank, 32", "word bits 255:0", "16.72 x 84.0", "5"
+   "``fakeram7_256x32``", "``sram_256x32``", "1 per bank, 16", "word bits 287:256", "8.36 x 42.0", "2"
+   "``fakeram_256x64``", "``sram_256x64``", "2 at the top", "event log", "16.72 x 42.0", "3"
+
+All macro pins are on the macro's left edge on M4. The kit provides typical
+timing views only, so sign-off derates them by 10%. Their clock-to-output is
+218 ps and their setup and hold 50 ps. Every figure below that uses the macro
+timing or power is an estimate until characterized views exist. The kit's
+simulation model ORs each write into the old word, so the testbenches use
+plain-write models of the three macros with the same ports.
+
+Floorplan of the slice
+----------------------
+
+The slice is a 2:1 rectangle at 62% utilization, counting cells, taps and
+macros over the core area. The floorplan script computes the outline from the
+synthesized cell area. With the planned 65,000 instances at an average of
+about 0.133 um\ :sup:`2` the cells take about 8,640 um\ :sup:`2`
+(estimate), and the twelve macros take 8 x 1,404.5 + 4 x 351.1 = 12,640
+um\ :sup:`2`. The core is then (12,640 + 8,640) / 0.62 = 34,320 um\ :sup:`2`,
+which as a 2:1 rectangle is 262 x 131 um.
+
+The macros stand in one row along the south edge in bank order. In each bank
+the two 256x128 macros face each other (one at MY) across a channel that holds
+the bank's read register, decoders, correctors and comparator, and the 256x32
+stands beside them with its pins toward a narrow channel of its own. Only R0,
+MX, MY and R180 are used. The four banks take 4 x (2 x 16.72 + 8.36) = 167.2 um
+of the 262 um width, leaving 94.8 um for the eight channels. The macros are
+84 um tall, so a band of about 47 um remains along the north edge for the input
+stage, the issue logic and the output queue.
+
+All ports, about 770 signal pins, are on the north edge, which faces the spine
+at the top. They are ordered by lane, lanes 0 and 1 (``req_data`` and
+``rsp_data`` bits 143:0) on the west half and lanes 2 and 3 on the east half,
+with control near the centre. Request data runs from the north band south to
+the macros and read data north again.
+
+Floorplan of the top
+--------------------
+
+The four slices stand two by two around a horizontal spine. ``u_slice0``
+(south-west) and ``u_slice1`` (south-east) are placed at R0, ``u_slice2``
+(north-west) and ``u_slice3`` (north-east) at MX, so that every slice's port
+edge faces the spine. The channel between the two slices of a row and every
+margin to the die edge are plain and at most 12 um wide.
+
+The datapath is split by lane. Lanes 0 and 1 of all ports, checker and mux
+are placed in the west half of the spine, lanes 2 and 3 in the east half, and
+the arbiters, order queues, reset logic and clock root in the middle. The FCU,
+the two log macros and the APB bridge sit at the east end of the spine.
+
+The spine height is set by the log macros. They stand upright, 42 um tall,
+because a macro at R90 cannot be manufactured in this FinFET process. With a
+1 um clearance above and below, the spine is 44 um. About 1,470 wires cross the
+middle of the spine: 576 request lane bits, 576 response lane bits, the events
+and configuration of the two west slices on their way to the FCU, the west
+halves of the top's checkers, and control. A column at the spine's centre is
+kept free of cells, where M2, M4 and M6 give about 40 usable tracks per micron,
+so the crossing needs about 37 um of the 44 um. The top's own cells (about
+36,000 instances) fill roughly a fifth of the spine and channel area
+(estimate), so the spine is set by the macros and the wiring, not by the
+cells.
+
+The NoC pins are on the south edge, lanes 0 and 1 under ``u_slice0``, lanes 2
+and 3 under ``u_slice1``, address and control near the centre, and reach the
+spine on M7 over the bottom slices. The north and south margins are therefore
+kept near zero. ``clk`` and ``rst_n`` enter at the south end of the centre
+channel, the APB pins, ``pclk``, ``presetn`` and ``fault`` on the east edge at
+the spine, and the scan pins on the west edge. The die follows from these
+choices:
+
+.. csv-table::
+   :header: "Dimension", "Sum", "Result (um)"
+   :widths: 20, 55, 25
+
+   "width", "12 margin + 262 slice + 12 channel + 262 slice + 12 margin", "560"
+   "height", "131 slice + 44 spine + 131 slice, margins near zero", "306"
+
+The die is about 560 x 306 um, an aspect ratio of 1.83. The spine height is
+to be checked against the global-route congestion map at the spine's centre.
+
+Layers
+------
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the
+top's power. M6 runs east-west, and a third of its tracks over the slice rows
+is left empty for the SoC's links that cross the memory. The bands are blocked
+in the slices and in the channels and margins beside them, and power straps
+and signals keep out of them. Their geometry is given in *Aegina-OCM
+integration notes*. The pattern is symmetric about each slice's horizontal
+mid-line, so the MX copies line up with the R0 copies.
+
+Power
+-----
+
+The slice grid has M1 and M2 rails with M5 and M6 straps, and its supply pins
+are on M6 outside the reserved bands. The top connects from M8 and M9 down to
+the slices' M6 pins and its own rails, and is fed from an assumed bump grid of
+50 um per rail on M9. Each bump is modelled as several points across its pad,
+not as one point or as the whole strap.
+
+The static IR drop limit of 3% per rail (18.9 mV at 0.63 V) is shared between
+the levels, because their drops add. A slice fed on its pins uses about 0.2%,
+so it gets 0.6% (3.8 mV) and the top 2.4% (15.1 mV). The drop is computed with
+5 mW per 256x128 macro, 2 mW per 256x32 and 3 mW per 256x64, which gives
+8 x 5 + 4 x 2 = 48 mW of macros per slice and 198 mW in all. A slice's macro
+row covers 262 x 84 um, so it draws about 2.2 W/mm\ :sup:`2` (estimate), and
+the M8 and M9 pitch over the macro rows is set from the slice's measured
+current.
+
+Clock tree
+----------
+
+The clock trunks of each level, from the clock root to the last buffer level
+before the flops, are routed on M5 and above with a non-default rule, and the
+leaves may use lower layers. The top's trunk runs from the ``clk`` pin at the
+south edge up the centre channel to the spine's centre and branches there to
+the four slice clock pins and the top's own flops.
+
+Insertion delay is at most 650 ps from the top's ``clk`` pin to any flop,
+which leaves about 300 ps for a slice's own tree. Skew is at most 60 ps within
+a slice and 120 ps across levels. Clock transitions are limited to 60 ps at
+every pin of the tree, at every corner and mode. Before the tree is built, the
+insertion delay is estimated at about 550 ps.
+
+Budgets
+-------
+
+.. csv-table::
+   :header: "Budget", "Value", "Derivation or note"
+   :widths: 16, 30, 54
+
+   "period", "714 ps, 25 ps setup uncertainty", "689 ps remain per stage. With 5% OCV and the 4% aging derate, every late cell and net delay counts 1.05 x 1.04 = 1.092, so a stage has 631 ps of underated delay."
+   "macro timing", "clock-to-output 249 ps (estimate)", "The macros' own cells get 1.10 x 1.04 = 1.144 late and 0.90 early, because a cell derate replaces the global one: 218 x 1.144 = 249 ps. The *t*\ +2 stage keeps 689 - 249 = 440 ps for the wire to the read register."
+   "hold", "10 ps uncertainty", "closed at SS and FF"
+   "transition", "90 ps data, 60 ps clock", ""
+   "slice latency", "6 cycles", "pipeline table, *t* to *t*\ +6"
+   "top latency", "10 of 12 cycles", "2 port stages in, 6 in the slice, 2 out. The two spare cycles are for spine pipelining."
+   "credit loops", "6 cycles", "4 cycles of boundary registers plus up to 2 spine stages"
+   "NoC ports", "320 ps input and output delay", "from the mean clock arrival. 714 - 320 - 25 = 369 ps remain between the pin and the port register, 338 ps underated, for about 150 um of M7 and buffers."
+   "APB", "2.2 ns input and output delay", "5,000 - 2,200 - 25 = 2,775 ps remain inside"
+   "``fault``", "350 ps output delay", "339 ps from the fault register at the east end of the spine to its pin"
+   "size", "65,000 instances per slice, 36,000 of the top's own", "estimates. The sign-off limits allow twice these."
+   "Vt", "SLVT at most 32% of instances", "LVT is the base, SLVT only from timing repair"
+   "IR drop", "0.6% slice, 2.4% top", "see Power"
+
+Counting the logic of each stage gives worst derated stages of about 615 ps in the slice
+and 640 ps at the top, between the crossbar grant and the request muxes
+(estimates, before synthesis).
+
+Event capacity
+~~~~~~~~~~~~~~
+
+A write of a word with an error is reported by three hop checkers, one cycle
+apart, and every read of the stored word adds one bank record until a
+write-back clears a single-bit error. An error written and read once therefore
+gives four records. Four ports writing bad words in consecutive cycles give 12
+events a cycle, against one record a cycle out of the queue.
+
+The queue absorbs a burst as long as, in every window of *n* consecutive
+cycles, no more than 31 + *n* events are detected, starting from an empty
+queue. The log then holds 256 records until they are drained over APB. A drain
+of one record (four data reads and a pop) takes about 140 core cycles
+(estimate), so the sustained capacity is about one event in 140 cycles, or
+about 10 million events a second. Injecting errors into 1% of a sustained run
+would lose records after about 6,000 cycles, so error injection runs apart
+from the throughput run, in bursts within these limits. The rules that a
+testbench stays within are given in *Aegina-OCM interface*.
+
+Resets
+------
+
+``rst_n`` clears the core domain, the slices through a reset pipeline of a few
+registered stages, and the bridge's handshake registers. ``presetn`` clears the
+APB slave and the handshake registers. Each reset is synchronized into the
+other clock domain for the handshake registers, so that a reset of one side in
+mid-transfer neither hangs the other side nor creates a spurious access.
+
+The minimum lengths are counted in the slower clock, ``pclk``. Assertion
+through a 2-flop synchronizer into flops with synchronous reset takes up to
+four cycles of the receiving clock. ``presetn`` needs those four ``pclk``
+cycles and must then still cover three ``clk`` cycles (2.1 ns), which fit in
+a fifth ``pclk`` cycle, so its minimum is 5 ``pclk`` cycles (25 ns).
+``rst_n`` needs four ``pclk`` cycles (20 ns, 28 ``clk`` cycles) to reach the
+bridge's ``pclk`` side and must then cover three ``clk`` cycles and the reset
+pipeline to the slices. A minimum of 40 ``clk`` cycles (28.6 ns) leaves 12
+cycles for those. The reset rules at the ports are given in *Aegina-OCM
+interface*.
+
+Verification
+------------
+
+Each level has a self-checking testbench. The top testbench and its
+SystemVerilog reference model are written from the interface document by
+someone other than the RTL's author, and drive only the ports. The runs are
+listed below. Results are recorded in runs/, and none are claimed here.
+
+.. csv-table::
+   :header: "Run", "Checks"
+   :widths: 30, 70
+
+   "``ocm_top_tb`` workload", "sustained uniform traffic on four ports, ``FIGURE accesses_per_kcycle`` (at least 2,400), activity for power"
+   "``ocm_top_tb`` latency", "uncontended reads, ``FIGURE idle_read_latency`` (at most 12)"
+   "``ocm_top_tb`` inject", "single and double errors written through the ports, correction, write-back, ordered log, error flag, fault line"
+   "``ocm_top_tb`` overflow", "event queue and log filled, lost count, fault line"
+   "``ocm_top_tb`` selftest", "self-test of all 28 checkers, one with no traffic, one against a real double error"
+   "``ocm_top_tb`` scrub", "a stored single error found by the scrubber and written back"
+   "``ocm_top_tb`` addr_error", "out-of-range requests answered in order with no access"
+   "``ocm_top_tb`` backpressure", "``rsp_ready`` held low on one port for long stretches"
+   "``ocm_top_tb`` reset_core, reset_apb, reset_both", "each reset alone and both at their minimum lengths, in mid-traffic and in each cycle of an APB transfer"
+   "``ocm_top_tb`` collide", "requests of two ports meeting on one word, writes against pending write-backs"
+   "``ocm_slice_tb`` latency, workload", "slice latency (at most 6) and throughput at the slice port"
+   "``ocm_slice_tb`` errors, writeback_race, scrub", "correction and write-back, the cancel window cycle by cycle, scrub priority"
+   "``ocm_slice_tb`` credits, selftest, addr_error, reset", "output queue full under withheld credits, self-test rule, address errors, reset and re-initialization"
+
+Two Murphi models, run by ``make model``, check the protocols before and
+beside the RTL. The order model covers per-port response order across slices
+with request and response credits and arbitrary ``rsp_ready`` back-pressure.
+The bank model covers one bank's pipeline cycle by cycle with writes,
+write-back and its cancel rule, scrub and initialization. Both check data,
+order and deadlock at the smallest size at which requests collide.
+
+Project scripts check what the sign-off command does not: the placed design
+against the floorplan and scan targets, both decoder and corrector copies in
+every final netlist, scan shift through every chain, a four-state reset
+simulation, flat timing across the hierarchy, clock trunk layers and the
+reserved M6 bands, clock slew at every pin of the tree, skew and insertion
+delay, the Vt mix and the split IR budget.
