@@ -1,3 +1,4 @@
+// verilator lint_off UNUSEDPARAM
 package ocm_pkg;
 
   // sizing
@@ -74,4 +75,21 @@ package ocm_pkg;
     return {ecc_check(data), data};
   endfunction
 
+  function automatic logic ecc_is_column(input logic [CHECK_BITS-1:0] syndrome);
+    logic found;
+    found = 1'b0;
+    for (int j = 0; j < DATA_BITS; j++) begin
+      if (syndrome == HSIAO_COL[j]) begin
+        found = 1'b1;
+      end
+    end
+    for (int i = 0; i < CHECK_BITS; i++) begin
+      if (syndrome == CHECK_BITS'(1 << i)) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
 endpackage
+// verilator lint_on UNUSEDPARAM

@@ -1,0 +1,133 @@
+module ocm_response_path
+  import ocm_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic [PORTS-1:0]                  head_grant,
+  input  logic [PORTS-1:0][1:0]             head_slice,
+  output logic [PORTS-1:0]                  order_ready,
+  input  logic [SLICES-1:0]                 slice_rsp_valid,
+  input  logic [SLICES-1:0][1:0]            slice_rsp_port,
+  input  logic [SLICES-1:0]                 slice_rsp_error,
+  input  logic [SLICES-1:0][WORD_BITS-1:0]  slice_rsp_data,
+  output logic [SLICES-1:0]                 slice_rsp_credit,
+  output logic [PORTS-1:0]                  noc_rsp_valid,
+  input  logic [PORTS-1:0]                  noc_rsp_ready,
+  output logic [PORTS-1:0]                  noc_rsp_error,
+  output logic [PORTS-1:0][WORD_BITS-1:0]   noc_rsp_data
+);
+
+  logic [SLICES-1:0]                buffer_valid;
+  logic [SLICES-1:0][1:0]           buffer_port;
+  logic [SLICES-1:0]                buffer_error;
+  logic [SLICES-1:0][WORD_BITS-1:0] buffer_data;
+  logic [SLICES-1:0]                buffer_pop;
+  logic [PORTS-1:0]                 order_valid;
+  logic [PORTS-1:0][1:0]            order_slice;
+  logic [PORTS-1:0]                 take;
+
+  // response buffers
+  for (genvar s = 0; s < SLICES; s++) begin : g_buffer
+    ocm_response_buffer u_buffer (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .in_valid   (slice_rsp_valid[s]),
+      .in_port    (slice_rsp_port[s]),
+      .in_error   (slice_rsp_error[s]),
+      .in_data    (slice_rsp_data[s]),
+      .pop        (buffer_pop[s]),
+      .head_valid (buffer_valid[s]),
+      .head_port  (buffer_port[s]),
+      .head_error (buffer_error[s]),
+      .head_data  (buffer_data[s]),
+      .credit     (slice_rsp_credit[s])
+    );
+  end
+
+  // a slice buffer pops for the port whose order queue names it
+  always_comb begin
+    buffer_pop = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      buffer_pop[order_slice[p]] = buffer_pop[order_slice[p]] | take[p];
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic                 output_valid;
+    logic                 output_error;
+    logic [WORD_BITS-1:0] output_data;
+    logic                 skid_valid;
+    logic                 skid_error;
+    logic [WORD_BITS-1:0] skid_data;
+    logic                 output_free;
+    logic                 output_load;
+    logic                 skid_load;
+    logic                 output_clk;
+    logic                 skid_clk;
+
+    // order queue
+    ocm_order_queue u_order (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .push       (head_grant[p]),
+      .push_slice (head_slice[p]),
+      .pop        (take[p]),
+      .head_valid (order_valid[p]),
+      .head_slice (order_slice[p]),
+      .ready      (order_ready[p])
+    );
+
+    // response take
+    assign take[p] = order_valid[p] & buffer_valid[order_slice[p]]
+                   & (buffer_port[order_slice[p]] == 2'(p)) & ~skid_valid;
+
+    // port output register with skid
+    assign output_free = ~output_valid | noc_rsp_ready[p];
+    assign output_load = output_free & (skid_valid | take[p]);
+    assign skid_load = take[p] & ~output_free;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        output_valid <= 1'b0;
+        output_error <= 1'b0;
+        skid_valid <= 1'b0;
+      end else begin
+        output_valid <= output_load | (output_valid & ~noc_rsp_ready[p]);
+        if (output_load) begin
+          output_error <= skid_valid ? skid_error : buffer_error[order_slice[p]];
+        end
+        skid_valid <= skid_load | (skid_valid & ~output_free);
+      end
+    end
+
+    ocm_clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (output_load),
+      .test_enable (scan_en),
+      .gclk        (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+      output_data <= skid_valid ? skid_data : buffer_data[order_slice[p]];
+    end
+
+    ocm_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load),
+      .test_enable (scan_en),
+      .gclk        (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_error <= buffer_error[order_slice[p]];
+      skid_data <= buffer_data[order_slice[p]];
+    end
+
+    assign noc_rsp_valid[p] = output_valid;
+    assign noc_rsp_error[p] = output_error;
+    assign noc_rsp_data[p] = output_data;
+  end
+
+endmodule
