@@ -1,0 +1,29 @@
+include = "signoff/ocm_slice.limits.toml"
+design = "designs/ocm_slice.json"
+
+[files]
+synth = "build/ocm_slice/synth/netlist.v"
+def = "build/ocm_slice/layout/final.def"
+gds = "build/ocm_slice/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ocm_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ocm_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
