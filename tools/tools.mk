@@ -6,3 +6,18 @@ SYNTH = gatesyn
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 SIM = poppy sim
 LEC = eqcheck
+
+# synthesis of a level: $(call SYNTH_LEVEL,top,file list,output folder)
+SYNTH_LEVEL = $(SYNTH) --run-record $(3)/run.json tools/synth.tcl $(1) $(2) $(3) $(THREADS)
+SYNTH_SCRIPTS = tools/synth.tcl tools/eqcheck.yaml
+SYNTH_VERSION = $(SYNTH) --version
+
+# equivalence of a level's netlist with its rtl, from the level's build folder
+LEC_JOB = $(LEC) --config synth/lec.yaml
+
+# the layout tool's own options for the clock tree and routing steps
+CTS_HOOK = tools/cts_hook.tcl
+ROUTE_HOOK = tools/route_hook.tcl
+
+# the project's own checks on a layout database
+CHECK_RUN = $(PNR)
