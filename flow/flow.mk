@@ -1,0 +1,116 @@
+ifndef PNR
+include tools/tools.mk
+endif
+
+# tool-specific hooks may add to the clock tree and routing steps
+CTS_HOOK ?=
+ROUTE_HOOK ?=
+
+BUILD ?= build
+FLOW := flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LEVELS := ocm_slice ocm_top
+
+NETLIST_ocm_slice ?= $(BUILD)/ocm_slice/synth/netlist.v
+NETLIST_ocm_top ?= $(BUILD)/ocm_top/synth/netlist.v
+SDC_ocm_slice := constraints/ocm_slice_func.sdc
+SDC_ocm_top := constraints/ocm_top_func.sdc
+MACROS_ocm_slice := fakeram_256x128 fakeram7_256x32
+MACROS_ocm_top := fakeram_256x64
+
+# the top reads the slice as a block
+BLOCK_VIEWS := $(BUILD)/ocm_slice/layout/abstract
+BLOCKS_ocm_top := ocm_slice
+SLICE_VIEWS := $(addprefix $(BLOCK_VIEWS)/,ocm_slice.lef ocm_slice_ss.lib ocm_slice_ff.lib)
+VIEW_STAGE ?= route
+IMAGE_STAGE ?= place
+
+COMMON_SCRIPTS := $(FLOW)/setup.tcl tools/tools.mk
+FLOORPLAN_SCRIPTS := $(FLOW)/tracks.tcl $(FLOW)/m6_bands.tcl $(FLOW)/scan_swap.tcl
+PLACE_SCRIPTS := $(FLOW)/scan_stitch.tcl $(FLOW)/reports.tcl
+
+# content stamps
+# a stamp holds the sums of its inputs and is rewritten only when they change,
+# so that a stage reruns on new content and not on a newer date
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run_stage level script log settings
+define run_stage
+	cd $(CURDIR) && LEVEL=$(1) OUT=$(BUILD)/$(1)/layout FLOW_DIR=$(FLOW) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
+	  MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" BLOCK_VIEWS=$(BLOCK_VIEWS) $(4) \
+	  $(PNR) $(2) > $(BUILD)/$(1)/layout/$(3).log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/layout/$(3).log; exit 1)
+endef
+
+define level_rules
+$(1)_dir := $(BUILD)/$(1)/layout
+
+$$($(1)_dir)/floorplan.sums: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW)/$(1)/floorplan.tcl \
+    $(FLOORPLAN_SCRIPTS) $(COMMON_SCRIPTS) $(if $(BLOCKS_$(1)),$(SLICE_VIEWS)) FORCE
+	$$(stamp)
+$$($(1)_dir)/floorplan.odb: $$($(1)_dir)/floorplan.sums
+	$$(call run_stage,$(1),$(FLOW)/$(1)/floorplan.tcl,floorplan)
+
+$$($(1)_dir)/pdn.sums: $$($(1)_dir)/floorplan.odb $(FLOW)/$(1)/pdn.tcl $(FLOW)/m6_bands.tcl \
+    $(COMMON_SCRIPTS) FORCE
+	$$(stamp)
+$$($(1)_dir)/pdn.odb: $$($(1)_dir)/pdn.sums
+	$$(call run_stage,$(1),$(FLOW)/$(1)/pdn.tcl,pdn)
+
+$$($(1)_dir)/place.sums: $$($(1)_dir)/pdn.odb $(SDC_$(1)) $(FLOW)/place.tcl $(FLOW)/$(1)/settings.tcl \
+    $(PLACE_SCRIPTS) $(COMMON_SCRIPTS) FORCE
+	$$(stamp)
+$$($(1)_dir)/place.odb: $$($(1)_dir)/place.sums
+	$$(call run_stage,$(1),$(FLOW)/place.tcl,place)
+
+$$($(1)_dir)/cts.sums: $$($(1)_dir)/place.odb $(SDC_$(1)) $(FLOW)/cts.tcl $(FLOW)/$(1)/settings.tcl \
+    $(FLOW)/reports.tcl $(COMMON_SCRIPTS) $(CTS_HOOK) FORCE
+	$$(stamp)
+$$($(1)_dir)/cts.odb: $$($(1)_dir)/cts.sums
+	$$(call run_stage,$(1),$(FLOW)/cts.tcl,cts,CORNERS="SS FF" CTS_HOOK=$(CTS_HOOK))
+
+$$($(1)_dir)/route.sums: $$($(1)_dir)/cts.odb $(SDC_$(1)) $(FLOW)/route.tcl $(FLOW)/$(1)/settings.tcl \
+    $(FLOW)/reports.tcl $(COMMON_SCRIPTS) $(ROUTE_HOOK) FORCE
+	$$(stamp)
+$$($(1)_dir)/route.odb: $$($(1)_dir)/route.sums
+	$$(call run_stage,$(1),$(FLOW)/route.tcl,route,CORNERS="SS FF" ROUTE_HOOK=$(ROUTE_HOOK))
+
+$$($(1)_dir)/%.png: $$($(1)_dir)/%.odb $(FLOW)/image.tcl
+	$$(call draw,$(1),$$*)
+
+$(1)-floorplan: $$($(1)_dir)/floorplan.odb
+$(1)-pdn: $$($(1)_dir)/pdn.odb
+$(1)-place: $$($(1)_dir)/place.odb
+$(1)-cts: $$($(1)_dir)/cts.odb
+$(1)-route: $$($(1)_dir)/route.odb
+$(1)-image: $$($(1)_dir)/$(IMAGE_STAGE).png
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-image
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# the slice seen from the top: pin and blockage view, and one timing view a
+# corner, each written in a session with that corner alone
+$(BLOCK_VIEWS)/abstract.sums: $(ocm_slice_dir)/$(VIEW_STAGE).odb $(SDC_ocm_slice) $(FLOW)/abstract.tcl \
+    $(COMMON_SCRIPTS) FORCE
+	$(stamp)
+$(SLICE_VIEWS) &: $(BLOCK_VIEWS)/abstract.sums
+	$(call run_stage,ocm_slice,$(FLOW)/abstract.tcl,abstract_ss,CORNERS=SS STAGE=$(VIEW_STAGE))
+	$(call run_stage,ocm_slice,$(FLOW)/abstract.tcl,abstract_ff,CORNERS=FF STAGE=$(VIEW_STAGE))
+ocm_slice-abstract: $(SLICE_VIEWS)
+.PHONY: ocm_slice-abstract
+
+# pictures come from the open tools, which read the layout as DEF
+define draw
+	cd $(CURDIR) && LEVEL=$(1) OUT=$(BUILD)/$(1)/layout PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" BLOCK_VIEWS=$(BLOCK_VIEWS) STAGE=$(2) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(FLOW)/image.tcl > $(BUILD)/$(1)/layout/$(2)_image.log 2>&1
+endef
+
+FORCE:
+.PHONY: FORCE

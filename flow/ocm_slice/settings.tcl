@@ -1,0 +1,12 @@
+# placement
+set place_density 0.68
+set signal_layers M2-M6
+set scan_chains [dict create clk {0 1 2 3 4 5 6 7 8 9}]
+set max_chain_flops 1500
+set sync_pattern *_sync.meta*
+
+# clock tree
+set clock_layers M5-M6
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew_limit 50

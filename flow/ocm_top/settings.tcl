@@ -1,0 +1,14 @@
+# placement
+set place_density 0.68
+set signal_layers M2-M7
+set scan_chains [dict create \
+  clk {40 41 42 43 44 45 46 47 48 49 50 51 52 53 54} \
+  pclk {55}]
+set max_chain_flops 1500
+set sync_pattern *_sync.meta*
+
+# clock tree
+set clock_layers M5-M7
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew_limit 50

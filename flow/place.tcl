@@ -1,0 +1,40 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
+read_stage pdn
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# first placement for the scan order
+global_placement -density $place_density
+source $::env(FLOW_DIR)/scan_stitch.tcl
+save_stage stitched
+
+# timing-driven placement
+global_placement -incremental -timing_driven -density $place_density
+save_stage global
+
+# electrical repair
+# the functional constraints hold scan_en at 0, and repair leaves a net under
+# case analysis unbuffered; lift it so that the enable gets its tree
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+read_sdc $::env(SDC)
+save_stage repaired
+
+# setup repair
+# SLVT comes in only here; no pins are swapped and no logic is rebuilt, so
+# that the two decoder copies of every checker stay apart
+apply_cell_rules 1
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+apply_cell_rules
+
+detailed_placement
+check_placement
+save_stage place
+write_def $out/place.def
+
+# placed timing at the slow corner
+estimate_parasitics -placement
+set stage place
+source $::env(FLOW_DIR)/reports.tcl

@@ -1,0 +1,56 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
+set ::clock_tree_built 1
+read_stage cts
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $out/reports
+file mkdir $reports
+
+# clock trunks
+# the trunk nets, which carry the trunk rule, keep to the clock layers; the
+# layer range of the clock nets alone leaves out those that feed clock gates
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk_nets [$net getName]
+  }
+}
+if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
+  source $::env(ROUTE_HOOK)
+}
+
+# global routes
+# a quarter of every layer is held back for pin access and vias
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+apply_cell_rules 1
+repair_timing -setup -skip_pin_swap
+repair_timing -hold
+apply_cell_rules
+detailed_placement
+global_route -congestion_report_file $reports/congestion_repaired.rpt
+save_stage global_route
+
+# wires
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $reports/route_drc.rpt
+# fillers of each threshold, since an SLVT cell's implant must meet its own
+set fillers {}
+foreach vt {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+save_stage route
+write_def $out/route.def
+
+# routed timing at both corners
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set stage route
+source $::env(FLOW_DIR)/reports.tcl

@@ -1,0 +1,110 @@
+set platform $::env(PLATFORM_DIR)
+set out $::env(OUT)
+file mkdir $out
+
+# libraries
+# one corner, the slow one, unless a stage names several; with several, each
+# is read for its own corner and the first leads
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
+set lib_dir $platform/lib/NLDM
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
+}
+foreach corner $corners {
+  set scope {}
+  if {[llength $corners] > 1} {
+    set scope [list -corner [string tolower $corner]]
+  }
+  foreach vt {LVT SLVT RVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$scope [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*] 0]
+    }
+  }
+  foreach macro $::env(MACROS) {
+    read_liberty {*}$scope $lib_dir/$macro.lib
+  }
+  foreach block $::env(BLOCKS) {
+    read_liberty {*}$scope $::env(BLOCK_VIEWS)/${block}_[string tolower $corner].lib
+  }
+}
+set corner [lindex $corners 0]
+
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# cell area with every flop at the size of its scan twin
+proc scan_cell_area {} {
+  set db [ord::get_db]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+      set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    set area [expr {$area + [master_area $master]}]
+  }
+  return $area
+}
+
+proc by_name {insts} {
+  set named {}
+  foreach inst $insts {
+    lappend named [list [$inst getName] $inst]
+  }
+  set sorted {}
+  foreach pair [lsort -dictionary -index 0 $named] {
+    lappend sorted [lindex $pair 1]
+  }
+  return $sorted
+}
+
+proc read_physical_views {} {
+  set platform $::env(PLATFORM_DIR)
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L SL R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $::env(MACROS) {
+    read_lef $platform/lef/$macro.lef
+  }
+  foreach block $::env(BLOCKS) {
+    read_lef $::env(BLOCK_VIEWS)/$block.lef
+  }
+}
+
+proc read_stage {name} {
+  read_db $::env(OUT)/$name.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_sdc $::env(SDC)
+  apply_cell_rules
+}
+
+proc save_stage {name} {
+  write_db $::env(OUT)/$name.odb
+}
+
+# cell choice
+# small-drive cells crowd the pin tracks, and RVT stays out of repair so that
+# the only RVT cells are the instantiated clock gates; SLVT only where a step
+# repairs timing
+proc apply_cell_rules {{slvt 0}} {
+  unset_dont_use *_ASAP7_75t_*
+  set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* *_ASAP7_75t_R}
+  set_dont_use {SDF* ICG* DFF* DHL* DLL*}
+  if {!$slvt} {
+    set_dont_use *_ASAP7_75t_SL
+  }
+}
