@@ -1,0 +1,709 @@
+source [file join [file dirname [info script]] read_level.tcl]
+
+# targets
+set targets {
+  ocm_slice {aspect 2.0 aspect_tolerance 0.02 utilization 62.0 utilization_tolerance 1.5 top_layer M6}
+  ocm_top {aspect 2.0 aspect_tolerance 0.10 top_layer M7}
+}
+set keepout 1.0
+set band_period 6.144
+set band_tracks 32
+set period_tracks 96
+set max_chain_flops 1500
+set max_channel 12.0
+set legal_orients {R0 MX MY R180}
+
+set failures 0
+proc report {name passed figure} {
+  if {!$passed} {
+    incr ::failures
+  }
+  puts [format "%s %-13s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $figure]
+}
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+if {![dict exists $targets $level]} {
+  report level 0 "no targets for $level"
+  exit 1
+}
+set target [dict get $targets $level]
+
+# flow settings
+set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/$level/settings.tcl"}]
+set settings [interp create]
+if {[catch {$settings eval [list source $settings_file]} message]} {
+  report settings 0 "$settings_file: $message"
+  exit 1
+}
+proc setting {name} {
+  if {![$::settings eval [list info exists $name]]} {
+    report settings 0 "$name is not set in $::settings_file"
+    return ""
+  }
+  return [$::settings eval [list set $name]]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# outline
+set aspect [expr {$die_width / $die_height}]
+set aspect_target [dict get $target aspect]
+set deviation [expr {abs($aspect / $aspect_target - 1)}]
+report outline [expr {$deviation <= [dict get $target aspect_tolerance]}] \
+  [format "die %.3f x %.3f um, %.3f:1 (target %.1f:1 within %.0f%%)" $die_width $die_height $aspect \
+    $aspect_target [expr {100 * [dict get $target aspect_tolerance]}]]
+
+# utilization
+# cells, taps and macros over the core
+set used 0.0
+foreach inst [concat $cells $macros] {
+  set master [$inst getMaster]
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]
+if {[dict exists $target utilization]} {
+  set goal [dict get $target utilization]
+  set tolerance [dict get $target utilization_tolerance]
+  report utilization [expr {abs($utilization - $goal) <= $tolerance}] \
+    [format "%.2f%% of the core (target %.1f%% within %.1f points)" $utilization $goal $tolerance]
+} else {
+  puts [format "INFO utilization   %.2f%% of the core" $utilization]
+}
+
+# macro orientation
+set orients [dict create]
+set illegal {}
+foreach inst $macros {
+  dict incr orients [$inst getOrient]
+  if {[$inst getOrient] ni $legal_orients} {
+    lappend illegal "[$inst getName] [$inst getOrient]"
+  }
+}
+report macro_orient [expr {[llength $macros] > 0 && [llength $illegal] == 0}] \
+  "[llength $macros] macros: $orients[expr {[llength $illegal] ? " illegal: [join $illegal {, }]" : ""}]"
+
+# keep-outs
+# the rows are cut back around every macro, so no cell can come nearer than
+# the gap between a macro and the nearest row beside it
+proc keepout_gap {inst rows} {
+  set box [$inst getBBox]
+  set gaps {}
+  foreach row $rows {
+    set area [$row getBBox]
+    set overlap_x [expr {[$area xMin] < [$box xMax] && [$area xMax] > [$box xMin]}]
+    set overlap_y [expr {[$area yMin] < [$box yMax] && [$area yMax] > [$box yMin]}]
+    if {$overlap_x && $overlap_y} {
+      return 0
+    }
+    if {$overlap_y} {
+      if {[$area xMin] >= [$box xMax]} {
+        lappend gaps [expr {[$area xMin] - [$box xMax]}]
+      } else {
+        lappend gaps [expr {[$box xMin] - [$area xMax]}]
+      }
+    } elseif {$overlap_x} {
+      if {[$area yMin] >= [$box yMax]} {
+        lappend gaps [expr {[$area yMin] - [$box yMax]}]
+      } else {
+        lappend gaps [expr {[$box yMin] - [$area yMax]}]
+      }
+    }
+  }
+  return [expr {[llength $gaps] ? [tcl::mathfunc::min {*}$gaps] : -1}]
+}
+set rows [$block getRows]
+set row_gap -1
+set row_gap_macro ""
+foreach inst $macros {
+  set gap [keepout_gap $inst $rows]
+  if {$gap >= 0 && ($row_gap < 0 || $gap < $row_gap)} {
+    set row_gap $gap
+    set row_gap_macro [$inst getName]
+  }
+}
+set cell_gap -1
+foreach cell $cells {
+  set box [$cell getBBox]
+  foreach inst $macros {
+    set area [$inst getBBox]
+    set dx [expr {max([$area xMin] - [$box xMax], [$box xMin] - [$area xMax], 0)}]
+    set dy [expr {max([$area yMin] - [$box yMax], [$box yMin] - [$area yMax], 0)}]
+    set gap [expr {max($dx, $dy)}]
+    if {$cell_gap < 0 || $gap < $cell_gap} {
+      set cell_gap $gap
+    }
+  }
+}
+report keepout [expr {[llength $macros] > 0 && $row_gap >= $keepout * $dbu && $cell_gap >= $keepout * $dbu}] \
+  [format "nearest row %.3f um (%s), nearest cell %.3f um (at least %.2f um)" \
+    [um $row_gap] $row_gap_macro [um $cell_gap] $keepout]
+
+# pins
+proc pin_edge {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set edges {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMax] == [$die yMax]} {
+        lappend edges north
+      } elseif {[$box yMin] == [$die yMin]} {
+        lappend edges south
+      } elseif {[$box xMax] == [$die xMax]} {
+        lappend edges east
+      } elseif {[$box xMin] == [$die xMin]} {
+        lappend edges west
+      } else {
+        lappend edges inside
+      }
+    }
+  }
+  set edges [lsort -unique $edges]
+  return [expr {[llength $edges] == 1 ? [lindex $edges 0] : "none"}]
+}
+proc pin_layer_level {bterm} {
+  set level 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set level [expr {max($level, [[$box getTechLayer] getRoutingLevel])}]
+    }
+  }
+  return $level
+}
+
+# the top's clock and reset must enter the south edge within the centre
+# channel, between the two south slices
+set centre_x0 [expr {[$die xMin] + [$die dx] / 2}]
+set centre_x1 $centre_x0
+if {$level eq "ocm_top"} {
+  set west [$block findInst u_slice0]
+  set east [$block findInst u_slice1]
+  if {$west ne "NULL" && $east ne "NULL"} {
+    set centre_x0 [[$west getBBox] xMax]
+    set centre_x1 [[$east getBBox] xMin]
+  }
+}
+
+set misplaced {}
+set pins 0
+set sides [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set edge [pin_edge $bterm]
+  dict incr sides $edge
+  incr pins
+  if {$level eq "ocm_slice"} {
+    set wanted north
+  } elseif {[string match noc* $name] || $name in {clk rst_n}} {
+    set wanted south
+  } elseif {[string match apb_* $name] || $name in {pclk presetn fault}} {
+    set wanted east
+  } elseif {[string match scan_* $name]} {
+    set wanted west
+  } else {
+    set wanted unassigned
+  }
+  if {$edge ne $wanted} {
+    lappend misplaced "$name $edge"
+    continue
+  }
+  if {$name in {clk rst_n} && $level eq "ocm_top"} {
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$x < $centre_x0 || $x > $centre_x1} {
+      lappend misplaced [format "%s at x %.3f, outside %.3f to %.3f" $name [um $x] [um $centre_x0] [um $centre_x1]]
+    }
+  }
+}
+report pin_sides [expr {$pins > 0 && [llength $misplaced] == 0}] \
+  "$pins signal pins: $sides[expr {[llength $misplaced] ? " misplaced: [join [lrange $misplaced 0 9] {, }]" : ""}]"
+
+# macro row of the slice
+# every macro stands on the south edge of the core, banks west to east
+if {$level eq "ocm_slice"} {
+  set row_height [[[lindex $rows 0] getBBox] dy]
+  set keyed {}
+  set bottoms {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    lappend bottoms [$box yMin]
+    set bank -1
+    regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank
+    lappend keyed [list [$box xMin] $bank]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend order [lindex $entry 1]
+  }
+  set bottoms [lsort -unique -integer $bottoms]
+  set south_gap [expr {[llength $bottoms] ? [lindex $bottoms 0] - [$core yMin] : -1}]
+  set in_row [expr {[llength $bottoms] == 1 && $south_gap >= 0 && $south_gap < $row_height}]
+  set in_order [expr {[llength $order] > 0 && -1 ni $order && $order eq [lsort -integer $order]}]
+  report macro_row [expr {$in_row && $in_order}] \
+    [format "%d bottom edge(s), %.3f um above the core edge; banks west to east: %s" \
+      [llength $bottoms] [um $south_gap] [join $order " "]]
+}
+
+# reserved M6 bands
+# in each period of 96 tracks the middle 32 carry a routing blockage, laid
+# out from the slice's horizontal mid-line so that a mirrored copy matches
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_boxes {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m6} {
+    lappend m6_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set m6_tracks {}
+set grid [$block findTrackGrid $m6]
+if {$grid ne "NULL"} {
+  set m6_tracks [$grid getGridY]
+}
+set period [expr {round($band_period * $dbu)}]
+set band_width [expr {$period * $band_tracks / $period_tracks}]
+
+proc tracks_within {low high} {
+  set count 0
+  foreach y $::m6_tracks {
+    if {$y > $low && $y < $high} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# expected bands of a strip x0..x1 beside a slice that spans y0..y1
+proc expected_bands {x0 y0 x1 y1} {
+  set mid [expr {($y0 + $y1) / 2.0}]
+  set half [expr {$::band_width / 2.0}]
+  set bands {}
+  set first [expr {int(floor(($y0 - $mid) / $::period)) - 1}]
+  set last [expr {int(ceil(($y1 - $mid) / $::period)) + 1}]
+  for {set n $first} {$n <= $last} {incr n} {
+    set low [expr {max($y0, round($mid + $n * $::period - $half))}]
+    set high [expr {min($y1, round($mid + $n * $::period + $half))}]
+    if {[tracks_within $low $high] > 0} {
+      lappend bands [list $x0 $low $x1 $high]
+    }
+  }
+  return $bands
+}
+
+proc found_bands {x0 y0 x1 y1} {
+  set bands {}
+  foreach box $::m6_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 <= $x0 && $bx1 >= $x1 && $by1 > $y0 && $by0 < $y1} {
+      lappend bands [list $x0 [expr {max($by0, $y0)}] $x1 [expr {min($by1, $y1)}]]
+    }
+  }
+  return [lsort -integer -index 1 $bands]
+}
+
+# the bands found in a strip must be exactly the expected ones, and every
+# whole band must hold 32 tracks
+proc check_strip {x0 y0 x1 y1} {
+  set expected [expected_bands $x0 $y0 $x1 $y1]
+  set found [found_bands $x0 $y0 $x1 $y1]
+  set wrong {}
+  foreach band $expected {
+    set match 0
+    foreach box $found {
+      if {abs([lindex $box 1] - [lindex $band 1]) <= 1 && abs([lindex $box 3] - [lindex $band 3]) <= 1} {
+        set match 1
+      }
+    }
+    if {!$match} {
+      lappend wrong [format "missing %.3f to %.3f" [um [lindex $band 1]] [um [lindex $band 3]]]
+    }
+  }
+  if {[llength $found] != [llength $expected]} {
+    lappend wrong "[llength $found] found for [llength $expected] expected"
+  }
+  set whole 0
+  foreach band $expected {
+    set tracks [tracks_within [lindex $band 1] [lindex $band 3]]
+    if {[lindex $band 3] - [lindex $band 1] == $::band_width} {
+      incr whole
+      if {$tracks != $::band_tracks} {
+        lappend wrong [format "%d tracks at %.3f" $tracks [um [lindex $band 1]]]
+      }
+    }
+  }
+  return [list [llength $expected] $whole $wrong]
+}
+
+set band_problems {}
+set band_count 0
+if {[llength $m6_tracks] == 0} {
+  lappend band_problems "no M6 track grid"
+}
+if {$level eq "ocm_slice"} {
+  set strips [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+  set mid_line [um [expr {([$die yMin] + [$die yMax]) / 2.0}]]
+} else {
+  # margins and the centre channel beside each row of slices
+  set strips {}
+  set mid_line {}
+  foreach pair {{u_slice0 u_slice1} {u_slice2 u_slice3}} {
+    set west [$block findInst [lindex $pair 0]]
+    set east [$block findInst [lindex $pair 1]]
+    if {$west eq "NULL" || $east eq "NULL"} {
+      lappend band_problems "no $pair"
+      continue
+    }
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    set y0 [$west_box yMin]
+    set y1 [$west_box yMax]
+    lappend mid_line [um [expr {($y0 + $y1) / 2.0}]]
+    foreach {x0 x1} [list [$die xMin] [$west_box xMin] [$west_box xMax] [$east_box xMin] [$east_box xMax] [$die xMax]] {
+      if {$x1 > $x0} {
+        lappend strips [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+}
+set whole_bands 0
+foreach strip $strips {
+  lassign [check_strip {*}$strip] count whole wrong
+  incr band_count $count
+  incr whole_bands $whole
+  foreach problem $wrong {
+    lappend band_problems [format "strip x %.3f to %.3f: %s" [um [lindex $strip 0]] [um [lindex $strip 2]] $problem]
+  }
+}
+if {$band_count == 0} {
+  lappend band_problems "no bands"
+}
+report m6_bands [expr {[llength $band_problems] == 0}] \
+  [format "%d bands in %d strip(s), %d whole, period %.3f um, %d of %d tracks, mid-line y %s um%s" \
+    $band_count [llength $strips] $whole_bands $band_period $band_tracks $period_tracks $mid_line \
+    [expr {[llength $band_problems] ? ": [join [lrange $band_problems 0 5] {; }]" : ""}]]
+
+# supply straps on M6 stay clear of the bands
+set crossing 0
+set straps 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $m6} {
+        continue
+      }
+      incr straps
+      foreach box $m6_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {[$wire xMin] < $bx1 && [$wire xMax] > $bx0 && [$wire yMin] < $by1 && [$wire yMax] > $by0} {
+          incr crossing
+          break
+        }
+      }
+    }
+  }
+}
+report m6_straps [expr {$crossing == 0}] "$crossing of $straps M6 supply shapes inside a band"
+
+# routing layers
+# the flow's settings, the database and every pin stay at or below the top layer
+set top_layer [dict get $target top_layer]
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set layer_problems {}
+foreach name {signal_layers clock_layers} {
+  set range [setting $name]
+  set highest [lindex [split $range -] end]
+  set layer [[ord::get_db_tech] findLayer $highest]
+  if {$layer eq "NULL" || [$layer getRoutingLevel] > $top_level} {
+    lappend layer_problems "$name $range"
+  }
+}
+# a DEF carries no layer limit of its own
+set database_top [$block getMaxRoutingLayer]
+if {$database_top > $top_level} {
+  lappend layer_problems "database limit level $database_top"
+}
+set database_top [expr {$database_top > 0 ? "level $database_top" : "not stored"}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [pin_layer_level $bterm] > $top_level} {
+    lappend layer_problems "pin [$bterm getName]"
+  }
+}
+report layers [expr {[llength $layer_problems] == 0}] \
+  "signal [setting signal_layers], clock [setting clock_layers], database top $database_top (at most $top_layer)[expr {[llength $layer_problems] ? ": [join [lrange $layer_problems 0 5] {, }]" : ""}]"
+
+# slices of the top
+if {$level eq "ocm_top"} {
+  set places {u_slice0 {west south R0} u_slice1 {east south R0} u_slice2 {west north MX} u_slice3 {east north MX}}
+  set boxes [dict create]
+  set slice_problems {}
+  dict for {name place} $places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend slice_problems "$name missing"
+      continue
+    }
+    dict set boxes $name [$inst getBBox]
+    if {[$inst getOrient] ne [lindex $place 2]} {
+      lappend slice_problems "$name [$inst getOrient]"
+    }
+  }
+  set gaps {}
+  if {[dict size $boxes] == 4} {
+    set sw [dict get $boxes u_slice0]
+    set se [dict get $boxes u_slice1]
+    set nw [dict get $boxes u_slice2]
+    set ne [dict get $boxes u_slice3]
+    if {[$sw yMin] != [$se yMin] || [$nw yMin] != [$ne yMin] || [$sw xMin] != [$nw xMin] || [$se xMin] != [$ne xMin]} {
+      lappend slice_problems "not aligned two by two"
+    }
+    if {[$sw xMax] > [$se xMin] || [$nw xMax] > [$ne xMin] || [$sw yMax] > [$nw yMin] || [$se yMax] > [$ne yMin]} {
+      lappend slice_problems "slices out of their quarters"
+    }
+    dict set gaps west [um [expr {min([$sw xMin], [$nw xMin]) - [$die xMin]}]]
+    dict set gaps east [um [expr {[$die xMax] - max([$se xMax], [$ne xMax])}]]
+    dict set gaps south [um [expr {min([$sw yMin], [$se yMin]) - [$die yMin]}]]
+    dict set gaps north [um [expr {[$die yMax] - max([$nw yMax], [$ne yMax])}]]
+    dict set gaps channel_south [um [expr {[$se xMin] - [$sw xMax]}]]
+    dict set gaps channel_north [um [expr {[$ne xMin] - [$nw xMax]}]]
+    dict for {name gap} $gaps {
+      if {$gap > $max_channel} {
+        lappend slice_problems [format "%s %.3f um" $name $gap]
+      }
+    }
+  }
+  report slices [expr {[llength $slice_problems] == 0}] \
+    "[join [lmap {name gap} $gaps {format "%s %.3f" $name $gap}] {, }] um (at most $max_channel)[expr {[llength $slice_problems] ? ": [join $slice_problems {, }]" : ""}]"
+}
+
+# scan
+set flops {}
+set plain {}
+foreach inst $cells {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^SDF} $master_name]} {
+    lappend flops $inst
+  } elseif {[regexp {^(DFF|DHL|DLL|ASYNC_DFF)} $master_name]} {
+    lappend plain "[$inst getName] $master_name"
+  }
+}
+report scan_flops [expr {[llength $flops] > 0 && [llength $plain] == 0}] \
+  "[llength $flops] scan flops, [llength $plain] other flops or latches[expr {[llength $plain] ? ": [join [lrange $plain 0 4] {, }]" : ""}]"
+
+proc driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_net {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
+proc is_repeater {master_name} {
+  return [regexp {^(BUF|HB\d|INV|CKINV)} $master_name]
+}
+
+# clock of a pin: the port at the root of its tree, through buffers and gates
+set clock_roots [dict create]
+proc clock_root {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  if {[dict exists $::clock_roots $net]} {
+    return [dict get $::clock_roots $net]
+  }
+  set root ""
+  set source [driver $net]
+  if {$source ne "NULL"} {
+    if {[string match *dbBTerm $source]} {
+      set root [$source getName]
+    } else {
+      set inst [$source getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[is_repeater $master_name]} {
+        set root [clock_root [input_net $inst A]]
+      } elseif {[string match ICG* $master_name]} {
+        set root [clock_root [input_net $inst CLK]]
+      }
+    }
+  }
+  dict set ::clock_roots $net $root
+  return $root
+}
+
+# the flop or port that drives a net, through buffers and inverters
+proc source_through_repeaters {net} {
+  while {$net ne "NULL"} {
+    set source [driver $net]
+    if {$source eq "NULL" || [string match *dbBTerm $source]} {
+      return $source
+    }
+    set inst [$source getInst]
+    if {![is_repeater [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [input_net $inst A]
+  }
+  return NULL
+}
+
+# chains, traced back from each scan output to its scan input
+set sync_pattern [setting sync_pattern]
+set chain_ports [setting scan_chains]
+set chain_limit [setting max_chain_flops]
+set outputs {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> port]} {
+    lappend outputs $port
+  }
+}
+set outputs [lsort -integer $outputs]
+
+set chained [dict create]
+set broken {}
+set mixed {}
+set bad_ends {}
+set lengths {}
+set through_blocks 0
+foreach port $outputs {
+  set net [[$block findBTerm "scan_out\[$port\]"] getNet]
+  set order {}
+  set clocks {}
+  set status ""
+  while {$status eq ""} {
+    if {$net eq "NULL"} {
+      set status "open"
+      break
+    }
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      set status "undriven net [$net getName]"
+    } elseif {[string match *dbBTerm $source]} {
+      if {[$source getName] ne "scan_in\[$port\]"} {
+        set status "starts at [$source getName]"
+      } else {
+        set status ok
+      }
+    } else {
+      set inst [$source getInst]
+      set master [$inst getMaster]
+      set pin [[$source getMTerm] getName]
+      if {[$master isBlock]} {
+        # a hardened slice: its chain is checked at its own level
+        if {![regexp {^scan_out\[(\d+)\]$} $pin -> inner]} {
+          set status "through [$inst getName]/$pin"
+          continue
+        }
+        incr through_blocks
+        lappend clocks [clock_root [input_net $inst clk]]
+        set net [input_net $inst "scan_in\[$inner\]"]
+      } elseif {[string match SDF* [$master getName]]} {
+        if {[dict exists $chained $inst]} {
+          set status "[$inst getName] on two chains"
+          continue
+        }
+        dict set chained $inst $port
+        lappend order $inst
+        lappend clocks [clock_root [input_net $inst CLK]]
+        set net [input_net $inst SI]
+      } elseif {[is_repeater [$master getName]]} {
+        set net [input_net $inst A]
+      } else {
+        set status "driven by [$inst getName] ([$master getName])"
+      }
+    }
+  }
+  if {$status ne "ok"} {
+    lappend broken "$port $status"
+    continue
+  }
+  lappend lengths [llength $order]
+  set clocks [lsort -unique $clocks]
+  if {[llength $clocks] != 1 || [lindex $clocks 0] eq ""} {
+    lappend mixed "$port {$clocks}"
+  }
+
+  # the flop nearest the scan output must not be a synchronizer's first
+  # stage, by name or by a data input from another clock's flop
+  if {[llength $order]} {
+    set last [lindex $order 0]
+    set feeder [source_through_repeaters [input_net $last D]]
+    set foreign 0
+    if {$feeder ne "NULL" && [string match *dbInst $feeder] && [string match SDF* [[$feeder getMaster] getName]]} {
+      set foreign [expr {[clock_root [input_net $feeder CLK]] ne [clock_root [input_net $last CLK]]}]
+    }
+    if {[string match -nocase $sync_pattern [$last getName]] || $foreign} {
+      lappend bad_ends "$port [$last getName]"
+    }
+  }
+}
+
+# chains with flops of this level are counted against the flow's settings,
+# and at the top the other chains pass through one hardened slice each
+set wanted [llength [concat {*}[dict values $chain_ports]]]
+set own 0
+foreach length $lengths {
+  incr own [expr {$length > 0}]
+}
+set whole [expr {[llength $outputs] > 0 && [llength $broken] == 0}]
+report scan_chains [expr {$whole && $own == $wanted}] \
+  "[expr {[llength $outputs] - [llength $broken]}] of [llength $outputs] scan outputs traced to their scan inputs, $own with flops of this level ($wanted set), $through_blocks through hardened slices[expr {[llength $broken] ? ": [join [lrange $broken 0 4] {; }]" : ""}]"
+
+set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+report scan_length [expr {$whole && $longest <= $max_chain_flops && $chain_limit ne "" && $chain_limit <= $max_chain_flops}] \
+  "longest $longest, shortest $shortest flops of this level (at most $max_chain_flops, flow limit $chain_limit)"
+
+report scan_coverage [expr {$whole && [dict size $chained] == [llength $flops]}] \
+  "[dict size $chained] of [llength $flops] scan flops on a chain"
+
+set traced [llength $lengths]
+report scan_clocks [expr {$traced > 0 && [llength $mixed] == 0}] \
+  "[expr {$traced - [llength $mixed]}] of $traced traced chains on one clock[expr {[llength $mixed] ? ": [join [lrange $mixed 0 4] {, }]" : ""}]"
+
+set synchronizers 0
+foreach inst $flops {
+  if {[string match -nocase $sync_pattern [$inst getName]]} {
+    incr synchronizers
+  }
+}
+report scan_ends [expr {$traced > 0 && [llength $bad_ends] == 0}] \
+  "no chain ends on a synchronizer's first stage ($synchronizers first stages match $sync_pattern)[expr {[llength $bad_ends] ? ": [join $bad_ends {, }]" : ""}]"
+
+puts "floorplan and scan: $failures failed on $level"
+if {$failures} {
+  exit 1
+}
