@@ -27,3 +27,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# slice port budgets: every port is registered on both sides, and the top's
+# wire across the spine takes the larger share of the period
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
