@@ -34,7 +34,7 @@ package ocm_pkg;
   localparam int STAMP_BITS = 32;
 
   // scan
-  localparam int SLICE_CHAINS = 8;
+  localparam int SLICE_CHAINS = 10;
   localparam int TOP_CLK_CHAINS = 15;
   localparam int TOP_PCLK_CHAINS = 1;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_CLK_CHAINS + TOP_PCLK_CHAINS;
