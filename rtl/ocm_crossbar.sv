@@ -4,10 +4,9 @@ module ocm_crossbar
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 scan_en,
-  input  logic [PORTS-1:0]                     head_valid,
+  input  logic [PORTS-1:0][SLICES-1:0]         head_request,
   input  logic [PORTS-1:0]                     head_write,
   input  logic [PORTS-1:0]                     head_error,
-  input  logic [PORTS-1:0][1:0]                head_slice,
   input  logic [PORTS-1:0][INDEX_BITS-1:0]     head_index,
   input  logic [PORTS-1:0][WORD_BITS-1:0]      head_data,
   input  logic [PORTS-1:0]                     order_ready,
@@ -41,6 +40,7 @@ module ocm_crossbar
     logic                   credit_return;
     logic [CREDIT_BITS-1:0] credit_count;
     logic                   credit_available;
+    logic                   credit_last;
     logic [PORTS-1:0]       request;
     logic                   grant_any;
     logic                   selected_write;
@@ -55,22 +55,30 @@ module ocm_crossbar
     logic [WORD_BITS-1:0]   output_data;
 
     // request credits
+    // The credit flag is registered beside the count, so that a grant reaches it only
+    // through the last gate.
+    assign credit_last = credit_count == CREDIT_BITS'(1);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_return <= 1'b0;
         credit_count <= CREDIT_BITS'(REQ_SLOTS);
+        credit_available <= 1'b1;
       end else begin
         credit_return <= req_credit[s];
-        credit_count <= credit_count - CREDIT_BITS'(grant_any) + CREDIT_BITS'(credit_return);
+        if (grant_any & ~credit_return) begin
+          credit_count <= credit_count - 1'b1;
+        end else if (credit_return & ~grant_any) begin
+          credit_count <= credit_count + 1'b1;
+        end
+        credit_available <= credit_return | (credit_count > CREDIT_BITS'(1)) | (credit_last & ~grant_any);
       end
     end
-
-    assign credit_available = credit_count != '0;
 
     // arbitration
     always_comb begin
       for (int p = 0; p < PORTS; p++) begin
-        request[p] = head_valid[p] & (head_slice[p] == 2'(s)) & order_ready[p] & credit_available;
+        request[p] = head_request[p][s] & order_ready[p] & credit_available;
       end
     end
 

@@ -97,6 +97,28 @@ module ocm_event_queue
   logic [STAMP_BITS-1:0]                          packed_stamp;
   logic [ID_BITS-1:0]                             packed_count;
 
+  // The steps are written as functions in continuous assignments, because a combinational
+  // block between two steps of one array looks like a loop to some simulators.
+  function automatic logic [PAYLOAD_BITS-1:0] pick_payload(input logic [3:0] hit,
+                                                           input logic [3:0][PAYLOAD_BITS-1:0] source);
+    logic [PAYLOAD_BITS-1:0] chosen;
+    chosen = '0;
+    for (int m = 0; m < 4; m++) begin
+      chosen = chosen | ({PAYLOAD_BITS{hit[m]}} & source[m]);
+    end
+    return chosen;
+  endfunction
+
+  function automatic logic [ID_BITS-1:0] pick_skip(input logic [3:0] hit,
+                                                   input logic [3:0][ID_BITS-1:0] source);
+    logic [ID_BITS-1:0] chosen;
+    chosen = '0;
+    for (int m = 0; m < 4; m++) begin
+      chosen = chosen | ({ID_BITS{hit[m]}} & source[m]);
+    end
+    return chosen;
+  endfunction
+
   for (genvar i = 0; i < CHECKERS; i++) begin : g_lane
     assign lane_valid[0][i] = prefix_valid[i];
     assign lane_skip[0][i] = prefix_skip[i];
@@ -109,10 +131,10 @@ module ocm_event_queue
     localparam int UNIT = 1 << LOW;
 
     for (genvar i = 0; i < CHECKERS; i++) begin : g_lane
-      logic                    source_valid [1 << WIDTH];
-      logic [ID_BITS-1:0]      source_skip [1 << WIDTH];
-      logic [PAYLOAD_BITS-1:0] source_payload [1 << WIDTH];
-      logic [(1 << WIDTH)-1:0] hit;
+      logic [(1 << WIDTH)-1:0]                   source_valid;
+      logic [(1 << WIDTH)-1:0][ID_BITS-1:0]      source_skip;
+      logic [(1 << WIDTH)-1:0][PAYLOAD_BITS-1:0] source_payload;
+      logic [(1 << WIDTH)-1:0]                   hit;
 
       for (genvar m = 0; m < (1 << WIDTH); m++) begin : g_source
         if (i + m * UNIT >= CHECKERS) begin : g_none
@@ -132,15 +154,8 @@ module ocm_event_queue
       end
 
       // at most one source hits, so an and-or mux is enough
-      always_comb begin
-        lane_payload[r+1][i] = '0;
-        lane_skip[r+1][i] = '0;
-        for (int m = 0; m < (1 << WIDTH); m++) begin
-          lane_payload[r+1][i] = lane_payload[r+1][i] | ({PAYLOAD_BITS{hit[m]}} & source_payload[m]);
-          lane_skip[r+1][i] = lane_skip[r+1][i] | ({ID_BITS{hit[m]}} & source_skip[m]);
-        end
-      end
-
+      assign lane_payload[r+1][i] = pick_payload(4'(hit), (4*PAYLOAD_BITS)'(source_payload));
+      assign lane_skip[r+1][i] = pick_skip(4'(hit), (4*ID_BITS)'(source_skip));
       assign lane_valid[r+1][i] = |hit;
     end
   end
@@ -163,22 +178,33 @@ module ocm_event_queue
   end
 
   // admission, compacted events stand in lanes 0 to packed_count - 1
+  // The pop of this cycle frees one more entry. Both outcomes are worked out from registers
+  // and the pop picks one, so that it reaches the entry clock gates through few gates.
   logic [POINTER_BITS-1:0]  write_pointer;
   logic [POINTER_BITS-1:0]  read_pointer;
-  logic [COUNT_BITS-1:0]    count;
-  logic [COUNT_BITS-1:0]    space;
-  logic [COUNT_BITS-1:0]    accepted;
+  logic [COUNT_BITS-1:0]    free;
+  logic [COUNT_BITS-1:0]    free_after_pop;
+  logic [COUNT_BITS-1:0]    waiting;
+  logic [COUNT_BITS-1:0]    accepted_hold;
+  logic [COUNT_BITS-1:0]    accepted_pop;
+  logic [ID_BITS-1:0]       lost_hold;
+  logic [ID_BITS-1:0]       lost_pop;
   logic [EVENT_QUEUE-1:0]   accept_lane;
 
-  assign pop = (count != '0) & pop_enable;
-  assign space = COUNT_BITS'(EVENT_QUEUE) - count + COUNT_BITS'(pop);
-  assign accepted = (COUNT_BITS'(packed_count) < space) ? COUNT_BITS'(packed_count) : space;
-  assign lost = packed_count - ID_BITS'(accepted);
+  assign pop = (free != COUNT_BITS'(EVENT_QUEUE)) & pop_enable;
+  assign free_after_pop = free + 1'b1;
+  assign waiting = COUNT_BITS'(packed_count);
+  assign accepted_hold = (waiting < free) ? waiting : free;
+  assign accepted_pop = (waiting < free_after_pop) ? waiting : free_after_pop;
+  assign lost_hold = (waiting > free) ? ID_BITS'(waiting - free) : '0;
+  assign lost_pop = (waiting > free_after_pop) ? ID_BITS'(waiting - free_after_pop) : '0;
+  assign lost = pop ? lost_pop : lost_hold;
 
   always_comb begin
     accept_lane = '0;
     for (int k = 0; k < CHECKERS; k++) begin
-      accept_lane[k] = COUNT_BITS'(k) < accepted;
+      accept_lane[k] = (COUNT_BITS'(k) < waiting)
+                     & ((COUNT_BITS'(k) < free) | (pop & (COUNT_BITS'(k) == free)));
     end
   end
 
@@ -209,13 +235,16 @@ module ocm_event_queue
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
+      free <= COUNT_BITS'(EVENT_QUEUE);
     end else begin
-      write_pointer <= write_pointer + POINTER_BITS'(accepted);
       if (pop) begin
+        write_pointer <= write_pointer + POINTER_BITS'(accepted_pop);
         read_pointer <= read_pointer + 1'b1;
+        free <= free_after_pop - accepted_pop;
+      end else begin
+        write_pointer <= write_pointer + POINTER_BITS'(accepted_hold);
+        free <= free - accepted_hold;
       end
-      count <= count + accepted - COUNT_BITS'(pop);
     end
   end
 

@@ -166,7 +166,11 @@ module ocm_fcu
       if (log_pop_effective) begin
         log_read_pointer <= log_read_pointer + 1'b1;
       end
-      log_count <= log_count + 9'(record_write) - 9'(log_pop_effective);
+      if (record_write & ~log_pop_effective) begin
+        log_count <= log_count + 1'b1;
+      end else if (log_pop_effective & ~record_write) begin
+        log_count <= log_count - 1'b1;
+      end
       log_read_pending <= log_read;
       macro_ce <= record_write | log_read_pending;
       macro_we <= record_write;
@@ -211,18 +215,27 @@ module ocm_fcu
   );
 
   // fault line and causes
-  logic [ID_BITS:0] lost_events;
-  logic [16:0]      lost_sum;
+  // The two kinds of loss are registered apart and added after the register, which keeps
+  // the sum out of the admission cycle.
+  logic [ID_BITS-1:0] queue_lost_events;
+  logic               record_lost_event;
+  logic [ID_BITS:0]   lost_events;
+  logic [16:0]        lost_sum;
+  logic               lost_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lost_events <= '0;
+      queue_lost_events <= '0;
+      record_lost_event <= 1'b0;
     end else begin
-      lost_events <= (ID_BITS+1)'(queue_lost) + (ID_BITS+1)'(record_lost);
+      queue_lost_events <= queue_lost;
+      record_lost_event <= record_lost;
     end
   end
 
+  assign lost_events = (ID_BITS+1)'(queue_lost_events) + (ID_BITS+1)'(record_lost_event);
   assign lost_sum = {1'b0, lost_count} + 17'(lost_events);
+  assign lost_any = (queue_lost_events != '0) | record_lost_event;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,10 +245,10 @@ module ocm_fcu
       fault_lost <= 1'b0;
       lost_count <= '0;
     end else begin
-      fault <= event_uncorrectable | event_disagree | (lost_events != '0) | (fault & ~fault_clear);
+      fault <= event_uncorrectable | event_disagree | lost_any | (fault & ~fault_clear);
       fault_uncorrectable <= event_uncorrectable | (fault_uncorrectable & ~fault_clear);
       fault_disagree <= event_disagree | (fault_disagree & ~fault_clear);
-      fault_lost <= (lost_events != '0) | (fault_lost & ~fault_clear);
+      fault_lost <= lost_any | (fault_lost & ~fault_clear);
       if (fault_clear) begin
         lost_count <= 16'(lost_events);
       end else if (lost_sum[16]) begin

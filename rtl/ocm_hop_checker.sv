@@ -97,7 +97,9 @@ module ocm_hop_checker
   end
 
   assign disagree = |(syndrome_first ^ syndrome_second ^ flip_q);
-  assign event_next = check_q & ((|sbe_mask) | (|ue_mask) | disagree | test_q);
+  // every nonzero syndrome is a single or an uncorrectable error, so the event is decided
+  // without the column match
+  assign event_next = check_q & ((|syndrome_first) | disagree | test_q);
 
   // event register
   always_ff @(posedge clk) begin

@@ -1,14 +1,14 @@
 module ocm_order_queue
   import ocm_pkg::*;
 (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       push,
-  input  logic [1:0] push_slice,
-  input  logic       pop,
-  output logic       head_valid,
-  output logic [1:0] head_slice,
-  output logic       ready
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              push,
+  input  logic [1:0]        push_slice,
+  input  logic              pop,
+  output logic [1:0]        head_slice,
+  output logic [SLICES-1:0] head_target,
+  output logic              ready
 );
 
   localparam int POINTER_BITS = $clog2(ORDER_DEPTH);
@@ -19,12 +19,26 @@ module ocm_order_queue
   logic [COUNT_BITS-1:0]   count;
   logic [1:0]              slot [ORDER_DEPTH];
   logic [POINTER_BITS-1:0] next_read_pointer;
+  logic                    empty;
+  logic                    single;
+  logic                    full;
+  logic                    almost_full;
+  logic                    head_valid_next;
+  logic [1:0]              head_slice_next;
+
+  // Push comes from the arbiters and pop from the response take, both late in the cycle,
+  // so the flags of the next cycle are decoded from the count and only gated by them.
+  assign empty = count == '0;
+  assign single = count == COUNT_BITS'(1);
+  assign full = count == COUNT_BITS'(ORDER_DEPTH);
+  assign almost_full = count == COUNT_BITS'(ORDER_DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      ready <= 1'b1;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
@@ -32,7 +46,12 @@ module ocm_order_queue
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      if (push & ~pop) begin
+        count <= count + 1'b1;
+      end else if (pop & ~push) begin
+        count <= count - 1'b1;
+      end
+      ready <= pop | ~(full | (almost_full & push));
     end
   end
 
@@ -42,20 +61,34 @@ module ocm_order_queue
     end
   end
 
-  // the head is kept in its own register because it selects the wide response mux
+  // The head slice is registered twice: as a code for the wide response mux and as a
+  // one-hot target, qualified by valid, for the take decision.
   assign next_read_pointer = read_pointer + 1'b1;
+  assign head_valid_next = push | ~(empty | (single & pop));
 
-  always_ff @(posedge clk) begin
-    if (count == '0 || (count == COUNT_BITS'(1) && pop)) begin
+  always_comb begin
+    head_slice_next = head_slice;
+    if (empty | (single & pop)) begin
       if (push) begin
-        head_slice <= push_slice;
+        head_slice_next = push_slice;
       end
     end else if (pop) begin
-      head_slice <= slot[next_read_pointer];
+      head_slice_next = slot[next_read_pointer];
     end
   end
 
-  assign head_valid = count != '0;
-  assign ready = count != COUNT_BITS'(ORDER_DEPTH);
+  always_ff @(posedge clk) begin
+    head_slice <= head_slice_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_target <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        head_target[s] <= head_valid_next & (head_slice_next == 2'(s));
+      end
+    end
+  end
 
 endmodule

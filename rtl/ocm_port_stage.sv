@@ -14,7 +14,7 @@ module ocm_port_stage
   input  logic [31:0]           noc_req_addr,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [WORD_BITS-1:0]  noc_req_data,
-  output logic                  head_valid,
+  output logic [SLICES-1:0]     head_request,
   output logic                  head_write,
   output logic                  head_error,
   output logic [1:0]            head_slice,
@@ -33,6 +33,7 @@ module ocm_port_stage
   logic                      address_error;
   logic [ENTRY_BITS-1:0]     incoming;
   logic                      request_fire;
+  logic                      head_valid;
   logic                      head_free;
   logic                      skid_empty;
   logic                      head_from_skid;
@@ -45,6 +46,8 @@ module ocm_port_stage
   logic                      skid_write_pointer;
   logic                      skid_read_pointer;
   logic                      head_fresh;
+  logic [1:0]                load_slice;
+  logic                      skid_full_next;
   logic [ENTRY_BITS-1:0]     skid_word [2];
   logic [ENTRY_BITS-1:0]     head_entry;
   logic [WORD_ADDR_BITS-1:0] head_word_address;
@@ -65,9 +68,16 @@ module ocm_port_stage
   assign head_valid_next = head_load | (head_valid & ~head_grant);
   assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, head_from_skid};
 
+  // The grant arrives late, so the next ready and the next slice request are worked out for
+  // a free head and a held head, and the grant only picks one. A skid at two entries can
+  // have no push, because ready was low.
+  assign skid_full_next = (skid_count == 2'd2) | ((skid_count == 2'd1) & request_fire);
+  assign load_slice = skid_empty ? noc_req_addr[6:5] : skid_word[skid_read_pointer][WORD_BITS +: 2];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
+      head_request <= '0;
       head_fresh <= 1'b0;
       skid_count <= '0;
       skid_write_pointer <= 1'b0;
@@ -75,6 +85,11 @@ module ocm_port_stage
       noc_req_ready <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
+      if (head_free) begin
+        for (int s = 0; s < SLICES; s++) begin
+          head_request[s] <= (~skid_empty | request_fire) & (load_slice == 2'(s));
+        end
+      end
       head_fresh <= head_load;
       skid_count <= skid_count_next;
       if (skid_push) begin
@@ -83,7 +98,7 @@ module ocm_port_stage
       if (head_from_skid) begin
         skid_read_pointer <= ~skid_read_pointer;
       end
-      noc_req_ready <= core_ready & ~(head_valid_next & (skid_count_next == 2'd2));
+      noc_req_ready <= core_ready & (head_free | ~skid_full_next);
     end
   end
 

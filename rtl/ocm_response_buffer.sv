@@ -9,8 +9,7 @@ module ocm_response_buffer
   input  logic                 in_error,
   input  logic [WORD_BITS-1:0] in_data,
   input  logic                 pop,
-  output logic                 head_valid,
-  output logic [1:0]           head_port,
+  output logic [PORTS-1:0]     head_owner,
   output logic                 head_error,
   output logic [WORD_BITS-1:0] head_data,
   output logic                 credit
@@ -21,19 +20,30 @@ module ocm_response_buffer
   localparam int COUNT_BITS = $clog2(RSP_ENTRIES + 1);
 
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;
   logic [ENTRY_BITS-1:0]   entry_word [RSP_ENTRIES];
+  logic [RSP_ENTRIES-1:0]  read_select;
+  logic [RSP_ENTRIES-1:0]  after_read_select;
+  logic                    empty;
+  logic                    single;
+  logic [1:0]              port_at_read;
+  logic [1:0]              port_after_read;
+  logic                    head_valid_next;
+  logic [1:0]              head_port_next;
 
   function automatic logic [POINTER_BITS-1:0] next_pointer(input logic [POINTER_BITS-1:0] pointer);
     return (pointer == POINTER_BITS'(RSP_ENTRIES - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
+  assign after_read_select = {read_select[RSP_ENTRIES-2:0], read_select[RSP_ENTRIES-1]};
+  assign empty = count == '0;
+  assign single = count == COUNT_BITS'(1);
+
   // pointers and response credit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= RSP_ENTRIES'(1);
       count <= '0;
       credit <= 1'b0;
     end else begin
@@ -41,9 +51,13 @@ module ocm_response_buffer
         write_pointer <= next_pointer(write_pointer);
       end
       if (pop) begin
-        read_pointer <= next_pointer(read_pointer);
+        read_select <= after_read_select;
       end
-      count <= count + COUNT_BITS'(in_valid) - COUNT_BITS'(pop);
+      if (in_valid & ~pop) begin
+        count <= count + 1'b1;
+      end else if (pop & ~in_valid) begin
+        count <= count - 1'b1;
+      end
       credit <= pop;
     end
   end
@@ -67,13 +81,38 @@ module ocm_response_buffer
     assign entry_word[i] = entry;
   end
 
-  assign head_valid = count != '0;
+  // head read
+  // The read pointer is one-hot, since it selects 289 bits of six entries.
+  always_comb begin
+    {head_error, head_data} = '0;
+    port_at_read = '0;
+    port_after_read = '0;
+    for (int i = 0; i < RSP_ENTRIES; i++) begin
+      {head_error, head_data} = {head_error, head_data}
+                              | (entry_word[i][WORD_BITS:0] & {(WORD_BITS+1){read_select[i]}});
+      port_at_read = port_at_read | (entry_word[i][WORD_BITS+2:WORD_BITS+1] & {2{read_select[i]}});
+      port_after_read = port_after_read | (entry_word[i][WORD_BITS+2:WORD_BITS+1] & {2{after_read_select[i]}});
+    end
+  end
+
+  // The owner of the next head is registered one-hot, because the take decision of every
+  // port reads it. The pop only picks between two precomputed ports.
+  assign head_valid_next = in_valid | ~(empty | (single & pop));
 
   always_comb begin
-    {head_port, head_error, head_data} = '0;
-    for (int i = 0; i < RSP_ENTRIES; i++) begin
-      if (read_pointer == POINTER_BITS'(i)) begin
-        {head_port, head_error, head_data} = entry_word[i];
+    if (pop) begin
+      head_port_next = (empty | single) ? in_port : port_after_read;
+    end else begin
+      head_port_next = empty ? in_port : port_at_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_owner <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        head_owner[p] <= head_valid_next & (head_port_next == 2'(p));
       end
     end
   end

@@ -18,13 +18,12 @@ module ocm_response_path
   output logic [PORTS-1:0][WORD_BITS-1:0]   noc_rsp_data
 );
 
-  logic [SLICES-1:0]                buffer_valid;
-  logic [SLICES-1:0][1:0]           buffer_port;
+  logic [SLICES-1:0][PORTS-1:0]     buffer_owner;
   logic [SLICES-1:0]                buffer_error;
   logic [SLICES-1:0][WORD_BITS-1:0] buffer_data;
   logic [SLICES-1:0]                buffer_pop;
-  logic [PORTS-1:0]                 order_valid;
   logic [PORTS-1:0][1:0]            order_slice;
+  logic [PORTS-1:0][SLICES-1:0]     order_target;
   logic [PORTS-1:0]                 take;
 
   // response buffers
@@ -38,8 +37,7 @@ module ocm_response_path
       .in_error   (slice_rsp_error[s]),
       .in_data    (slice_rsp_data[s]),
       .pop        (buffer_pop[s]),
-      .head_valid (buffer_valid[s]),
-      .head_port  (buffer_port[s]),
+      .head_owner (buffer_owner[s]),
       .head_error (buffer_error[s]),
       .head_data  (buffer_data[s]),
       .credit     (slice_rsp_credit[s])
@@ -49,8 +47,10 @@ module ocm_response_path
   // a slice buffer pops for the port whose order queue names it
   always_comb begin
     buffer_pop = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      buffer_pop[order_slice[p]] = buffer_pop[order_slice[p]] | take[p];
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        buffer_pop[s] = buffer_pop[s] | (take[p] & order_target[p][s]);
+      end
     end
   end
 
@@ -66,22 +66,26 @@ module ocm_response_path
     logic                 skid_load;
     logic                 output_clk;
     logic                 skid_clk;
+    logic [SLICES-1:0]    slice_offers;
 
     // order queue
     ocm_order_queue u_order (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .push       (head_grant[p]),
-      .push_slice (head_slice[p]),
-      .pop        (take[p]),
-      .head_valid (order_valid[p]),
-      .head_slice (order_slice[p]),
-      .ready      (order_ready[p])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .push        (head_grant[p]),
+      .push_slice  (head_slice[p]),
+      .pop         (take[p]),
+      .head_slice  (order_slice[p]),
+      .head_target (order_target[p]),
+      .ready       (order_ready[p])
     );
 
     // response take
-    assign take[p] = order_valid[p] & buffer_valid[order_slice[p]]
-                   & (buffer_port[order_slice[p]] == 2'(p)) & ~skid_valid;
+    for (genvar s = 0; s < SLICES; s++) begin : g_offer
+      assign slice_offers[s] = buffer_owner[s][p];
+    end
+
+    assign take[p] = (|(order_target[p] & slice_offers)) & ~skid_valid;
 
     // port output register with skid
     assign output_free = ~output_valid | noc_rsp_ready[p];

@@ -82,7 +82,7 @@ module ocm_top
   logic [PORTS-1:0]                       noc_rsp_error;
   logic [PORTS-1:0][WORD_BITS-1:0]        noc_rsp_data;
 
-  logic [PORTS-1:0]                       head_valid;
+  logic [PORTS-1:0][SLICES-1:0]           head_request;
   logic [PORTS-1:0]                       head_write;
   logic [PORTS-1:0]                       head_error;
   logic [PORTS-1:0][1:0]                  head_slice;
@@ -208,7 +208,7 @@ module ocm_top
       .noc_req_write (noc_req_write[p]),
       .noc_req_addr  (noc_req_addr[p]),
       .noc_req_data  (noc_req_data[p]),
-      .head_valid    (head_valid[p]),
+      .head_request  (head_request[p]),
       .head_write    (head_write[p]),
       .head_error    (head_error[p]),
       .head_slice    (head_slice[p]),
@@ -225,29 +225,28 @@ module ocm_top
 
   // crossbar
   ocm_crossbar u_crossbar (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .head_valid  (head_valid),
-    .head_write  (head_write),
-    .head_error  (head_error),
-    .head_slice  (head_slice),
-    .head_index  (head_index),
-    .head_data   (head_data),
-    .order_ready (order_ready),
-    .head_grant  (head_grant),
-    .req_valid   (req_valid),
-    .req_write   (req_write),
-    .req_error   (req_error),
-    .req_port    (req_port),
-    .req_index   (req_index),
-    .req_data    (req_data),
-    .req_credit  (req_credit),
-    .test_arm    (top_test_arm[TOP_CHECKERS-1:PORTS]),
-    .test_lane   (test_lane),
-    .test_bit    (test_bit),
-    .evt_valid   (top_evt_valid[TOP_CHECKERS-1:PORTS]),
-    .evt_info    (top_evt_info[TOP_CHECKERS-1:PORTS])
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .head_request (head_request),
+    .head_write   (head_write),
+    .head_error   (head_error),
+    .head_index   (head_index),
+    .head_data    (head_data),
+    .order_ready  (order_ready),
+    .head_grant   (head_grant),
+    .req_valid    (req_valid),
+    .req_write    (req_write),
+    .req_error    (req_error),
+    .req_port     (req_port),
+    .req_index    (req_index),
+    .req_data     (req_data),
+    .req_credit   (req_credit),
+    .test_arm     (top_test_arm[TOP_CHECKERS-1:PORTS]),
+    .test_lane    (test_lane),
+    .test_bit     (test_bit),
+    .evt_valid    (top_evt_valid[TOP_CHECKERS-1:PORTS]),
+    .evt_info     (top_evt_info[TOP_CHECKERS-1:PORTS])
   );
 
   // response path
