@@ -65,6 +65,10 @@ read_sdc -read_dir $root/flow -read_dir /opt/signoff $root/constraints/${top}_fu
 # that synthesis would otherwise assume is not charged to the ports.
 set_clock_latency 0 [all_clocks]
 
+# Aim at 90% of the period: spare time left to synthesis goes back into smaller cells,
+# and placement wires then take the margin away.
+set_layout_estimate -figures {aim 0.9}
+
 synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/netlist.v
