@@ -41,6 +41,7 @@
       "+test=latency",
       "+test=workload",
       "+test=errors",
+      "+test=syndromes",
       "+test=writeback_race",
       "+test=scrub",
       "+test=credits",

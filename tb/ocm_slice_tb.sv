@@ -1,0 +1,1340 @@
+module ocm_slice_tb;
+
+  import ocm_pkg::*;
+  import ocm_slice_model::*;
+
+  // cycles counted from the request at the slice port (arrival) or from its issue (arrival + 1 when uncontended)
+  localparam int RESPONSE_DELAY = 5;
+  localparam int INPUT_EVENT_DELAY = 4;
+  localparam int BANK_EVENT_DELAY = 6;
+
+  localparam int RESET_CYCLES = 40;
+  localparam int INIT_CYCLES = 256;
+  localparam int INIT_SLACK = 3;
+  localparam int OUTPUT_LAG = 3;
+  localparam int ARM_SETTLE = 6;
+  localparam int STALL_OUTSTANDING = OUT_QUEUE + REQ_SLOTS;
+  localparam longint WATCHDOG_CYCLES = 40000;
+  localparam int PRINTED_ERRORS = 40;
+
+  typedef enum int {IN_RESET, INITIALIZING, READY} phase_t;
+
+  typedef struct {
+    bit     write;
+    bit     error;
+    int     port;
+    int     bank;
+    int     row;
+    word_t  data;
+    int     gap;
+    longint arrival;
+    int     number;
+  } request_t;
+
+  typedef struct {
+    int     source;
+    event_t info;
+    longint due;
+  } expected_t;
+
+  typedef struct {
+    int     bank;
+    int     row;
+    longint seen;
+    bit     test;
+  } scrub_record_t;
+
+  logic                               clk;
+  logic                               rst_n;
+  logic                               req_valid;
+  logic                               req_write;
+  logic                               req_error;
+  logic [1:0]                         req_port;
+  logic [INDEX_BITS-1:0]              req_index;
+  logic [WORD_BITS-1:0]               req_data;
+  logic                               req_credit;
+  logic                               rsp_valid;
+  logic [1:0]                         rsp_port;
+  logic                               rsp_error;
+  logic [WORD_BITS-1:0]               rsp_data;
+  logic                               rsp_credit;
+  logic [SLICE_CHECKERS-1:0]          evt_valid;
+  logic [SLICE_CHECKERS*EVT_BITS-1:0] evt_info;
+  logic                               cfg_scrub_enable;
+  logic [15:0]                        cfg_scrub_interval;
+  logic                               cfg_test_arm;
+  logic [2:0]                         cfg_test_checker;
+  logic [1:0]                         cfg_test_lane;
+  logic [2:0]                         cfg_test_bit;
+  logic                               init_done;
+  logic                               scan_en;
+  logic [SLICE_CHAINS-1:0]            scan_in;
+  logic [SLICE_CHAINS-1:0]            scan_out;
+
+  ocm_slice dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .req_valid          (req_valid),
+    .req_write          (req_write),
+    .req_error          (req_error),
+    .req_port           (req_port),
+    .req_index          (req_index),
+    .req_data           (req_data),
+    .req_credit         (req_credit),
+    .rsp_valid          (rsp_valid),
+    .rsp_port           (rsp_port),
+    .rsp_error          (rsp_error),
+    .rsp_data           (rsp_data),
+    .rsp_credit         (rsp_credit),
+    .evt_valid          (evt_valid),
+    .evt_info           (evt_info),
+    .cfg_scrub_enable   (cfg_scrub_enable),
+    .cfg_scrub_interval (cfg_scrub_interval),
+    .cfg_test_arm       (cfg_test_arm),
+    .cfg_test_checker   (cfg_test_checker),
+    .cfg_test_lane      (cfg_test_lane),
+    .cfg_test_bit       (cfg_test_bit),
+    .init_done          (init_done),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  slice_model    model;
+  string         test_name;
+  real           period_ns;
+  int            seed;
+  int            errors;
+  bit            finished;
+
+  longint        cycle;
+  phase_t        phase;
+  longint        reset_start;
+  longint        reset_release;
+  longint        ready_cycle;
+  bit            init_late_reported;
+  int            reset_hold;
+  int            reset_request;
+
+  request_t      send_queue [$];
+  request_t      outstanding [$];
+  expected_t     expected_events [$];
+  int            request_credits;
+  int            buffer_count;
+  int            drain_period;
+  int            drain_timer;
+  int            responses_since_reset;
+  int            credit_through [3];
+  longint        last_arrival;
+  longint        last_issue;
+  longint        first_arrival_after_ready;
+  int            request_count;
+  bit            timed;
+
+  int            max_read_latency;
+  int            response_count;
+  longint        first_response;
+  longint        last_response;
+  int            events_seen;
+
+  bit            scrub_events_allowed;
+  longint        scrub_allowed_until;
+  longint        bank_arm_cycle [BANKS];
+  scrub_record_t scrub_log [$];
+
+  // clock
+  initial begin
+    clk = 1'b0;
+    period_ns = 0.714;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns * 0.5ns) clk = ~clk;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= PRINTED_ERRORS) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic string describe(event_t info);
+    return $sformatf("sbe %b ue %b disagree %b test %b scrub %b port %0d word %03h",
+                     info.sbe_mask, info.ue_mask, info.disagree, info.test, info.scrub, info.port, info.word);
+  endfunction
+
+  function automatic request_t make(bit write, int bank, int row, word_t data = '0, int gap = 1,
+                                    int port = -1, bit error = 1'b0);
+    request_t request;
+    request.write = write;
+    request.error = error;
+    request.port = (port < 0) ? int'($urandom_range(PORTS - 1)) : port;
+    request.bank = bank;
+    request.row = row;
+    request.data = write ? data : junk_word();
+    request.gap = gap;
+    request.arrival = -1;
+    request.number = 0;
+    return request;
+  endfunction
+
+  function automatic void clear_bench_state();
+    send_queue.delete();
+    outstanding.delete();
+    expected_events.delete();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_arm_cycle[bank] = 0;
+    end
+    model.clear();
+    request_credits = REQ_SLOTS;
+    buffer_count = 0;
+    drain_timer = 0;
+    responses_since_reset = 0;
+    credit_through = '{0, 0, 0};
+    last_issue = -1;
+    last_arrival = -100;
+  endfunction
+
+  // issue cycle of a request from its arrival, the previous issue and the write-backs on its bank
+  function automatic longint predicted_issue(request_t request, longint seen);
+    longint candidate;
+    candidate = request.arrival + 1;
+    if (last_issue + 1 > candidate) begin
+      candidate = last_issue + 1;
+    end
+    while (1) begin
+      int state;
+      state = model.blocked(request.bank, request.row, request.write, candidate);
+      // an address error needs no bank, so it may or may not wait for a write-back
+      if (request.error && state == 1) begin
+        state = 2;
+      end
+      if (state == 0 || (state == 2 && seen == candidate)) begin
+        break;
+      end
+      candidate++;
+    end
+    return candidate;
+  endfunction
+
+  function automatic void expect_event(int source, event_t info, longint due);
+    expected_t entry;
+    entry.source = source;
+    entry.info = info;
+    entry.due = due;
+    expected_events.push_back(entry);
+  endfunction
+
+  function automatic void check_response(longint now);
+    request_t request;
+    longint issue;
+    word_t expected_data;
+    bit expected_error;
+    int latency;
+    if (outstanding.size() == 0) begin
+      fail($sformatf("response with no request outstanding (port %0d error %b)", rsp_port, rsp_error));
+      return;
+    end
+    request = outstanding.pop_front();
+    issue = now - RESPONSE_DELAY;
+    latency = int'(now - request.arrival);
+    responses_since_reset++;
+    if (responses_since_reset > RSP_ENTRIES + credit_through[2]) begin
+      fail($sformatf("response %0d sent without a response credit (%0d credits returned two cycles before)",
+                     responses_since_reset, credit_through[2]));
+    end
+    if (buffer_count >= RSP_ENTRIES) begin
+      fail("response buffer overflow");
+    end else begin
+      buffer_count++;
+    end
+
+    if (timed) begin
+      longint expected_issue;
+      expected_issue = predicted_issue(request, issue);
+      if (issue != expected_issue) begin
+        fail($sformatf("request %0d (%s bank %0d row %0d, at the port in cycle %0d): response in cycle %0d, expected %0d",
+                       request.number, request.write ? "write" : "read", request.bank, request.row,
+                       request.arrival, now, expected_issue + RESPONSE_DELAY));
+      end
+    end
+    last_issue = issue;
+
+    if (request.error) begin
+      expected_data = '0;
+      expected_error = 1'b1;
+    end else if (request.write) begin
+      model.write(request.bank, request.row, request.data, issue);
+      expected_data = '0;
+      expected_error = 1'b0;
+    end else begin
+      read_result_t result;
+      result = model.read(request.bank, request.row, request.port, 1'b0, issue);
+      expected_data = result.data;
+      expected_error = result.error;
+      if (result.has_event) begin
+        expect_event(1 + request.bank, result.info, timed ? issue + BANK_EVENT_DELAY : -1);
+      end
+      if (latency > max_read_latency) begin
+        max_read_latency = latency;
+      end
+    end
+
+    if (rsp_port !== 2'(request.port)) begin
+      fail($sformatf("request %0d: response port %0d, expected %0d", request.number, rsp_port, request.port));
+    end
+    if (rsp_error !== expected_error) begin
+      fail($sformatf("request %0d (%s bank %0d row %0d): rsp_error %b, expected %b", request.number,
+                     request.error ? "address error" : request.write ? "write" : "read",
+                     request.bank, request.row, rsp_error, expected_error));
+    end
+    if (rsp_data !== expected_data) begin
+      fail($sformatf("request %0d (%s bank %0d row %0d): data\n  seen     %072h\n  expected %072h",
+                     request.number, request.error ? "address error" : request.write ? "write" : "read",
+                     request.bank, request.row, rsp_data, expected_data));
+    end
+
+    response_count++;
+    if (response_count == 1) begin
+      first_response = now;
+    end
+    last_response = now;
+  endfunction
+
+  function automatic void check_scrub_event(int bank, event_t seen, longint now);
+    read_result_t result;
+    scrub_record_t record;
+    longint issue;
+    int row;
+    bit armed;
+    issue = now - BANK_EVENT_DELAY;
+    row = int'(seen.word[WORD_ADDR_BITS-1:4]);
+    if (seen.word[3:2] !== 2'(bank) || seen.word[1:0] !== 2'b00) begin
+      fail($sformatf("scrub event of bank %0d carries word %03h", bank, seen.word));
+      return;
+    end
+    // an arm may still be on its way when a scrub read of the bank starts
+    armed = model.bank_armed[bank];
+    if (armed && !seen.test && issue < bank_arm_cycle[bank] + ARM_SETTLE) begin
+      model.bank_armed[bank] = 1'b0;
+    end else begin
+      armed = 1'b0;
+    end
+    result = model.read(bank, row, 0, 1'b1, issue);
+    if (armed) begin
+      model.bank_armed[bank] = 1'b1;
+    end
+    if (!result.has_event) begin
+      fail($sformatf("scrub event on bank %0d row %0d, which holds a clean word (%s)", bank, row, describe(seen)));
+    end else if (seen !== result.info) begin
+      fail($sformatf("scrub event on bank %0d row %0d\n  seen     %s\n  expected %s", bank, row,
+                     describe(seen), describe(result.info)));
+    end
+    record.bank = bank;
+    record.row = row;
+    record.seen = now;
+    record.test = seen.test;
+    scrub_log.push_back(record);
+  endfunction
+
+  function automatic void check_events(longint now);
+    for (int source = 0; source < SLICE_CHECKERS; source++) begin
+      if (evt_valid[source] === 1'b1) begin
+        event_t seen;
+        int match;
+        seen = evt_info[source*EVT_BITS +: EVT_BITS];
+        events_seen++;
+        match = -1;
+        foreach (expected_events[i]) begin
+          if (match < 0 && expected_events[i].source == source) begin
+            match = i;
+          end
+        end
+        if (source > 0 && seen.scrub === 1'b1 && (scrub_events_allowed || now <= scrub_allowed_until)) begin
+          check_scrub_event(source - 1, seen, now);
+        end else if (match < 0) begin
+          fail($sformatf("unexpected event on checker %0d: %s", source, describe(seen)));
+        end else begin
+          expected_t expected;
+          expected = expected_events[match];
+          expected_events.delete(match);
+          if (seen !== expected.info) begin
+            fail($sformatf("event on checker %0d\n  seen     %s\n  expected %s", source, describe(seen),
+                           describe(expected.info)));
+          end
+          if (expected.due >= 0 && expected.due != now) begin
+            fail($sformatf("event on checker %0d (%s) in cycle %0d, expected in cycle %0d", source,
+                           describe(seen), now, expected.due));
+          end
+        end
+      end else if (evt_valid[source] !== 1'b0) begin
+        fail($sformatf("evt_valid[%0d] unknown", source));
+      end
+    end
+    for (int i = expected_events.size() - 1; i >= 0; i--) begin
+      if (expected_events[i].due >= 0 && expected_events[i].due < now) begin
+        fail($sformatf("missing event on checker %0d due in cycle %0d: %s", expected_events[i].source,
+                       expected_events[i].due, describe(expected_events[i].info)));
+        expected_events.delete(i);
+      end
+    end
+  endfunction
+
+  function automatic void check_quiet(string where);
+    if (rsp_valid !== 1'b0 || req_credit !== 1'b0 || evt_valid !== '0) begin
+      fail($sformatf("%s: rsp_valid %b req_credit %b evt_valid %b", where, rsp_valid, req_credit, evt_valid));
+    end
+  endfunction
+
+  function automatic void drive_request(longint now);
+    if (phase == READY && reset_hold == 0 && send_queue.size() > 0 && request_credits > 0 &&
+        now + 1 - last_arrival >= send_queue[0].gap) begin
+      request_t request;
+      event_t info;
+      request = send_queue.pop_front();
+      request.arrival = now + 1;
+      request.number = request_count;
+      request_count++;
+      if (first_arrival_after_ready < 0) begin
+        first_arrival_after_ready = request.arrival;
+      end
+      req_valid <= 1'b1;
+      req_write <= request.write;
+      req_error <= request.error;
+      req_port <= 2'(request.port);
+      req_index <= {BANK_BITS'(request.bank), ROW_BITS'(request.row)};
+      req_data <= request.data;
+      request_credits--;
+      last_arrival = request.arrival;
+      if (request.write && !request.error &&
+          model.input_check(request.bank, request.row, request.port, request.data, info)) begin
+        expect_event(0, info, request.arrival + INPUT_EVENT_DELAY);
+      end
+      outstanding.push_back(request);
+    end else begin
+      req_valid <= 1'b0;
+      req_write <= 1'($urandom());
+      req_error <= 1'($urandom());
+      req_port <= 2'($urandom());
+      req_index <= INDEX_BITS'($urandom());
+      req_data <= junk_word();
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    longint now;
+    now = cycle;
+
+    // response credits seen at the port
+    credit_through[2] = credit_through[1];
+    credit_through[1] = credit_through[0];
+    credit_through[0] += (rsp_credit === 1'b1) ? 1 : 0;
+
+    // reset and initialization
+    if (rst_n === 1'b0) begin
+      if (phase != IN_RESET) begin
+        phase = IN_RESET;
+        reset_start = now;
+        clear_bench_state();
+      end
+      if (now >= reset_start + OUTPUT_LAG) begin
+        check_quiet("output during reset");
+        if (init_done !== 1'b0) begin
+          fail($sformatf("init_done %b during reset", init_done));
+        end
+      end
+    end else if (phase == IN_RESET) begin
+      phase = INITIALIZING;
+      reset_release = now;
+      init_late_reported = 1'b0;
+    end
+    if (phase == INITIALIZING) begin
+      check_quiet("output before init_done");
+      if (init_done === 1'b1) begin
+        int init_cycles;
+        init_cycles = int'(now - reset_release);
+        $display("init_done %0d cycles after reset", init_cycles);
+        if (init_cycles < INIT_CYCLES || init_cycles > INIT_CYCLES + INIT_SLACK) begin
+          fail($sformatf("init_done %0d cycles after reset, expected %0d to %0d", init_cycles, INIT_CYCLES,
+                         INIT_CYCLES + INIT_SLACK));
+        end
+        phase = READY;
+        ready_cycle = now;
+        first_arrival_after_ready = -1;
+      end else if (init_done !== 1'b0) begin
+        fail($sformatf("init_done %b while initializing", init_done));
+      end else if (now - reset_release > INIT_CYCLES + INIT_SLACK && !init_late_reported) begin
+        fail("init_done late");
+        init_late_reported = 1'b1;
+      end
+    end else if (phase == READY) begin
+      if (init_done !== 1'b1) begin
+        fail($sformatf("init_done %b after initialization", init_done));
+      end
+      if (req_credit === 1'b1) begin
+        request_credits++;
+        if (request_credits > REQ_SLOTS) begin
+          fail($sformatf("req_credit pulse beyond %0d request credits", REQ_SLOTS));
+          request_credits = REQ_SLOTS;
+        end
+      end else if (req_credit !== 1'b0) begin
+        fail("req_credit unknown");
+      end
+    end
+
+    // response buffer drain
+    rsp_credit <= 1'b0;
+    if (phase == READY && buffer_count > 0 && drain_period > 0) begin
+      drain_timer++;
+      if (drain_timer >= drain_period) begin
+        drain_timer = 0;
+        buffer_count--;
+        rsp_credit <= 1'b1;
+      end
+    end
+
+    // events first, so that a scrub write-back is known before a write in its window
+    if (phase == READY) begin
+      check_events(now);
+      if (rsp_valid === 1'b1) begin
+        check_response(now);
+      end else if (rsp_valid !== 1'b0) begin
+        fail("rsp_valid unknown");
+      end
+    end
+
+    // reset driver
+    if (reset_request > 0) begin
+      reset_hold = reset_request;
+      reset_request = 0;
+    end
+    if (reset_hold > 0) begin
+      rst_n <= 1'b0;
+      reset_hold--;
+    end else begin
+      rst_n <= 1'b1;
+    end
+
+    drive_request(now);
+
+    if (now >= WATCHDOG_CYCLES && !finished) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_CYCLES));
+      finish_run();
+    end
+    cycle <= cycle + 1;
+  end
+
+  function automatic void finish_run();
+    finished = 1'b1;
+    $display("%s: %0d requests, %0d events, %0d write-backs, %0d cancelled, %0d cycles, %0d errors",
+             test_name, request_count, events_seen, model.writebacks, model.cancels, cycle, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  task automatic step(int count = 1);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic send(request_t request);
+    send_queue.push_back(request);
+  endtask
+
+  task automatic wait_ready(int limit = 2000);
+    longint start;
+    start = cycle;
+    while (phase != READY) begin
+      if (cycle - start > limit) begin
+        fail("initialization did not finish");
+        finish_run();
+      end
+      step();
+    end
+  endtask
+
+  task automatic wait_idle(int limit = 4000);
+    longint start;
+    start = cycle;
+    while (send_queue.size() > 0 || outstanding.size() > 0 || buffer_count > 0 || expected_events.size() > 0 ||
+           request_credits != REQ_SLOTS) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("not idle after %0d cycles: %0d to send, %0d outstanding, %0d buffered, %0d request credits",
+                       limit, send_queue.size(), outstanding.size(), buffer_count, request_credits));
+        finish_run();
+      end
+      step();
+    end
+    step(8);
+  endtask
+
+  task automatic apply_reset(int length);
+    reset_request = length;
+    while (phase != IN_RESET) begin
+      step();
+    end
+  endtask
+
+  task automatic arm_test(int source, int lane, int bit_index);
+    step();
+    cfg_test_checker <= 3'(source);
+    cfg_test_lane <= 2'(lane);
+    cfg_test_bit <= 3'(bit_index);
+    cfg_test_arm <= 1'b1;
+    if (source == 0) begin
+      model.input_armed = 1'b1;
+    end else begin
+      model.bank_armed[source-1] = 1'b1;
+      bank_arm_cycle[source-1] = cycle + 1;
+    end
+    step();
+    cfg_test_arm <= 1'b0;
+    step(ARM_SETTLE);
+  endtask
+
+  task automatic set_scrub(bit enable, int interval);
+    step();
+    cfg_scrub_enable <= enable;
+    cfg_scrub_interval <= 16'(interval);
+    if (enable) begin
+      scrub_events_allowed = 1'b1;
+    end else begin
+      scrub_events_allowed = 1'b0;
+      scrub_allowed_until = cycle + 1 + 4 + BANK_EVENT_DELAY;
+    end
+  endtask
+
+  // a stored word with errors at the given positions
+  task automatic plant(int bank, int row, int first, int second = -1, int third = -1);
+    word_t word;
+    word = flip(random_word(), first);
+    if (second >= 0) begin
+      word = flip(word, second);
+    end
+    if (third >= 0) begin
+      word = flip(word, third);
+    end
+    send(make(1'b1, bank, row, word));
+    wait_idle();
+  endtask
+
+  task automatic read_and_wait(int bank, int row);
+    send(make(1'b0, bank, row));
+    wait_idle();
+  endtask
+
+  task automatic shuffle(ref int order [$]);
+    for (int i = order.size() - 1; i > 0; i--) begin
+      int j;
+      int kept;
+      j = $urandom_range(i);
+      kept = order[i];
+      order[i] = order[j];
+      order[j] = kept;
+    end
+  endtask
+
+  task automatic test_latency();
+    for (int i = 0; i < 32; i++) begin
+      int bank;
+      int row;
+      bank = i % BANKS;
+      row = $urandom_range(ROWS - 1);
+      send(make(1'b1, bank, row, random_word(), 1, i % PORTS));
+      wait_idle();
+      send(make(1'b0, bank, row, '0, 1, (i + 1) % PORTS));
+      wait_idle();
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      read_and_wait(bank, 0);
+      read_and_wait(bank, ROWS - 1);
+    end
+    $display("FIGURE idle_read_latency %0d", max_read_latency);
+  endtask
+
+  task automatic test_workload();
+    int count;
+    int rate;
+    count = 4000;
+    for (int i = 0; i < count; i++) begin
+      int bank;
+      int row;
+      bank = $urandom_range(BANKS - 1);
+      row = $urandom_range(63);
+      if ($urandom_range(1) == 1) begin
+        word_t word;
+        word = random_word();
+        if ($urandom_range(49) == 0) begin
+          word = flip(word, $urandom_range(WORD_BITS - 1));
+        end
+        send(make(1'b1, bank, row, word));
+      end else begin
+        send(make(1'b0, bank, row));
+      end
+    end
+    response_count = 0;
+    wait_idle(3 * count);
+    rate = int'(((longint'(response_count) - 1) * 1000 + (last_response - first_response) / 2) /
+                (last_response - first_response));
+    $display("%0d accesses from cycle %0d to %0d, %0d write-backs", response_count, first_response, last_response,
+             model.writebacks);
+    $display("FIGURE accesses_per_kcycle %0d", rate);
+  endtask
+
+  task automatic test_errors();
+    int order [$];
+
+    // single errors at every bit of the word
+    for (int position = 0; position < WORD_BITS; position++) begin
+      send(make(1'b1, position % BANKS, position / BANKS, flip(random_word(), position)));
+      order.push_back(position);
+    end
+    wait_idle();
+    for (int pass = 0; pass < 2; pass++) begin
+      shuffle(order);
+      foreach (order[i]) begin
+        send(make(1'b0, order[i] % BANKS, order[i] / BANKS));
+      end
+      wait_idle();
+    end
+
+    // double errors in every lane: data and data, data and check, check and check
+    order.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int kind = 0; kind < 6; kind++) begin
+        int first;
+        int second;
+        int row;
+        first = (kind < 4) ? $urandom_range(DATA_BITS - 1) : DATA_BITS + $urandom_range(3);
+        second = (kind < 2) ? (first + 1 + $urandom_range(DATA_BITS - 2)) % DATA_BITS : DATA_BITS + 4 + $urandom_range(3);
+        row = 80 + lane * 6 + kind;
+        send(make(1'b1, kind % BANKS, row, flip(flip(random_word(), lane * LANE_BITS + first), lane * LANE_BITS + second)));
+        order.push_back(row * BANKS + kind % BANKS);
+      end
+    end
+
+    // a single in lane 0 with a double in lane 2, singles in all lanes, triples
+    for (int bank = 0; bank < BANKS; bank++) begin
+      word_t word;
+      word = flip(random_word(), $urandom_range(LANE_BITS - 1));
+      word = flip(word, 2 * LANE_BITS + bank);
+      word = flip(word, 2 * LANE_BITS + 40 + bank);
+      send(make(1'b1, bank, 110, word));
+      order.push_back(110 * BANKS + bank);
+      word = random_word();
+      for (int lane = 0; lane < LANES; lane++) begin
+        word = flip(word, lane * LANE_BITS + $urandom_range(LANE_BITS - 1));
+      end
+      send(make(1'b1, bank, 111, word));
+      order.push_back(111 * BANKS + bank);
+      word = flip(flip(flip(random_word(), LANE_BITS + bank), LANE_BITS + 20 + bank), LANE_BITS + 66);
+      send(make(1'b1, bank, 112, word));
+      order.push_back(112 * BANKS + bank);
+    end
+    wait_idle();
+    for (int pass = 0; pass < 2; pass++) begin
+      shuffle(order);
+      foreach (order[i]) begin
+        send(make(1'b0, order[i] % BANKS, order[i] / BANKS));
+      end
+      wait_idle();
+    end
+  endtask
+
+  task automatic test_writeback_race();
+    // on every bank, a write to the row in each cycle from the corrected read to its write-back and one after
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int offset = 1; offset <= 6; offset++) begin
+        int row;
+        row = $urandom_range(ROWS - 1);
+        plant(bank, row, $urandom_range(WORD_BITS - 1));
+        send(make(1'b0, bank, row));
+        send(make(1'b1, bank, row, random_word(), offset));
+        wait_idle();
+        read_and_wait(bank, row);
+      end
+    end
+
+    // two reads of one row before the write-back lands, a third in the write-back cycle
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int offset = 1; offset <= 4; offset++) begin
+        int row;
+        row = $urandom_range(ROWS - 1);
+        plant(bank, row, $urandom_range(WORD_BITS - 1));
+        send(make(1'b0, bank, row));
+        send(make(1'b0, bank, row, '0, offset));
+        send(make(1'b0, bank, row, '0, 5 - offset));
+        wait_idle();
+        read_and_wait(bank, row);
+      end
+    end
+
+    // a write inside the window followed by a read inside the window
+    plant(3, 165, 7);
+    send(make(1'b0, 3, 165));
+    send(make(1'b1, 3, 165, flip(random_word(), 100), 2));
+    send(make(1'b0, 3, 165));
+    wait_idle();
+    read_and_wait(3, 165);
+
+    // writes to a row one bit away and to the same row of other banks leave the write-back alone
+    for (int bit_index = 0; bit_index < ROW_BITS + BANK_BITS; bit_index++) begin
+      int bank;
+      int row;
+      int other_bank;
+      int other_row;
+      bank = bit_index % BANKS;
+      row = $urandom_range(ROWS - 1);
+      other_bank = (bit_index < ROW_BITS) ? bank : bank ^ (1 << (bit_index - ROW_BITS));
+      other_row = (bit_index < ROW_BITS) ? row ^ (1 << bit_index) : row;
+      plant(bank, row, $urandom_range(WORD_BITS - 1));
+      send(make(1'b0, bank, row));
+      send(make(1'b1, other_bank, other_row, random_word(), 1 + bit_index % 4));
+      wait_idle();
+      read_and_wait(bank, row);
+      read_and_wait(other_bank, other_row);
+    end
+
+    // a request for the bank in the write-back cycle waits one cycle, other banks do not
+    plant(2, 170, 71);
+    send(make(1'b0, 2, 170));
+    send(make(1'b0, 2, 171, '0, 5));
+    wait_idle();
+    plant(2, 172, 287);
+    send(make(1'b0, 2, 172));
+    send(make(1'b0, 3, 172, '0, 5));
+    wait_idle();
+    plant(0, 174, 144);
+    send(make(1'b0, 0, 174));
+    for (int i = 0; i < 8; i++) begin
+      send(make(i % 2 == 0, 0, 175 + i, random_word()));
+    end
+    wait_idle();
+
+    // a read right behind the write of a bad word
+    send(make(1'b1, 1, 180, flip(random_word(), 5)));
+    send(make(1'b0, 1, 180));
+    send(make(1'b0, 1, 180, '0, 6));
+    wait_idle();
+    read_and_wait(1, 180);
+  endtask
+
+  task automatic test_syndromes();
+    int order [$];
+
+    // a single error in every lane, at every position, in every bank
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int position = 0; position < LANE_BITS; position++) begin
+        word_t word;
+        word = random_word();
+        for (int lane = 0; lane < LANES; lane++) begin
+          word = flip(word, lane * LANE_BITS + (position + 18 * lane) % LANE_BITS);
+        end
+        send(make(1'b1, bank, position, word));
+        order.push_back(position * BANKS + bank);
+      end
+    end
+    wait_idle();
+    shuffle(order);
+    foreach (order[i]) begin
+      send(make(1'b0, order[i] % BANKS, order[i] / BANKS));
+    end
+    wait_idle();
+
+    // a data bit with a check bit, then two check bits: every pair in every lane and bank
+    for (int round = 0; round < 3; round++) begin
+      int rows;
+      rows = (round < 2) ? ROWS : 28;
+      order.delete();
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int row = 0; row < rows; row++) begin
+          word_t word;
+          word = random_word();
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (round < 2) begin
+              int pair;
+              pair = (round * ROWS + row + 128 * lane) % (DATA_BITS * CHECK_BITS);
+              word = flip(word, lane * LANE_BITS + pair / CHECK_BITS);
+              word = flip(word, lane * LANE_BITS + DATA_BITS + pair % CHECK_BITS);
+            end else begin
+              int pair;
+              int first;
+              int second;
+              pair = (row + 7 * lane) % 28;
+              first = 0;
+              while (pair >= CHECK_BITS - 1 - first) begin
+                pair -= CHECK_BITS - 1 - first;
+                first++;
+              end
+              second = first + 1 + pair;
+              word = flip(word, lane * LANE_BITS + DATA_BITS + first);
+              word = flip(word, lane * LANE_BITS + DATA_BITS + second);
+            end
+          end
+          send(make(1'b1, bank, row, word));
+          order.push_back(row * BANKS + bank);
+        end
+      end
+      wait_idle();
+      shuffle(order);
+      foreach (order[i]) begin
+        send(make(1'b0, order[i] % BANKS, order[i] / BANKS));
+      end
+      wait_idle();
+    end
+  endtask
+
+  task automatic check_scrub_spacing(int bank, int interval, int from_row, int to_row, int turns);
+    longint from_seen;
+    longint to_seen;
+    int rows;
+    from_seen = -1;
+    to_seen = -1;
+    foreach (scrub_log[i]) begin
+      if (scrub_log[i].bank != bank) begin
+        continue;
+      end
+      if (scrub_log[i].row == from_row && from_seen < 0) begin
+        from_seen = scrub_log[i].seen;
+      end else if (scrub_log[i].row == to_row && from_seen >= 0 && to_seen < 0) begin
+        to_seen = scrub_log[i].seen;
+      end
+    end
+    rows = (to_row - from_row + ROWS) % ROWS + turns * ROWS;
+    if (from_seen < 0 || to_seen < 0) begin
+      fail($sformatf("scrub of bank %0d: no events for rows %0d and then %0d", bank, from_row, to_row));
+    end else if (to_seen - from_seen < rows * interval || to_seen - from_seen > rows * (interval + 1)) begin
+      fail($sformatf("scrub of bank %0d: rows %0d to %0d (%0d rows) took %0d cycles at interval %0d", bank,
+                     from_row, to_row, rows, to_seen - from_seen, interval));
+    end else begin
+      $display("scrub of bank %0d: %0d rows in %0d cycles", bank, rows, to_seen - from_seen);
+    end
+  endtask
+
+  task automatic measure_scrub_interval(int bank, int interval);
+    scrub_record_t taken [2];
+    set_scrub(1'b1, interval);
+    step(interval + 10);
+    for (int k = 0; k < 2; k++) begin
+      longint start;
+      arm_test(1 + bank, k, 5 - k);
+      start = cycle;
+      while (model.bank_armed[bank] && cycle - start < 2 * interval + 40) begin
+        step();
+      end
+      if (model.bank_armed[bank]) begin
+        fail($sformatf("self-test on bank %0d not taken by a scrub read at interval %0d", bank, interval));
+        return;
+      end
+      taken[k] = scrub_log[scrub_log.size() - 1];
+    end
+    if (taken[1].row != (taken[0].row + 1) % ROWS || taken[1].seen - taken[0].seen < interval ||
+        taken[1].seen - taken[0].seen > interval + 1) begin
+      fail($sformatf("scrub of bank %0d at interval %0d: row %0d in cycle %0d, then row %0d in cycle %0d", bank,
+                     interval, taken[0].row, taken[0].seen, taken[1].row, taken[1].seen));
+    end else begin
+      $display("scrub of bank %0d at interval %0d: rows %0d and %0d %0d cycles apart", bank, interval,
+               taken[0].row, taken[1].row, taken[1].seen - taken[0].seen);
+    end
+  endtask
+
+  task automatic test_scrub();
+    int interval;
+    longint start;
+    interval = 3;
+
+    plant(0, 20, 77);
+    plant(1, 10, 3);
+    plant(1, 13, 3 * LANE_BITS + 68);
+    plant(1, 250, LANE_BITS + 64);
+    plant(2, 200, 2 * LANE_BITS + 5, 2 * LANE_BITS + 9);
+    plant(3, 30, 2 * LANE_BITS + 71);
+    set_scrub(1'b1, interval);
+    start = cycle;
+
+    // traffic on banks 0 and 3 is slowed only by scrub write-backs
+    for (int i = 0; i < 700; i++) begin
+      int bank;
+      int row;
+      bank = 3 * $urandom_range(1);
+      row = $urandom_range(ROWS - 1);
+      if (row == 20 || row == 30) begin
+        row++;
+      end
+      send(make($urandom_range(1), bank, row, random_word(), 1 + $urandom_range(2)));
+    end
+    while (cycle - start < 900) begin
+      step();
+    end
+    arm_test(2, 1, 3);
+    while (model.bank_armed[1] && cycle - start < 1000) begin
+      step();
+    end
+    if (model.bank_armed[1]) begin
+      fail("self-test armed on bank 1 not taken by a scrub read");
+    end
+    while (cycle - start < 2 * ROWS * (interval + 1) + 100) begin
+      step();
+    end
+    wait_idle();
+
+    check_scrub_spacing(1, interval, 10, 13, 0);
+    check_scrub_spacing(1, interval, 13, 250, 0);
+    check_scrub_spacing(2, interval, 200, 200, 1);
+    foreach (scrub_log[i]) begin
+      if (scrub_log[i].bank == 0 && scrub_log[i].row == 20) begin
+        start = -1;
+      end
+    end
+    if (start >= 0) begin
+      fail("scrub did not find the error in bank 0 row 20");
+    end
+
+    // interval bits, from self-test events of consecutive scrub reads
+    measure_scrub_interval(1, 181);
+    measure_scrub_interval(1, 330);
+
+    // corrected reads of a bank that scrubs in every idle cycle, alone and back to back
+    set_scrub(1'b0, 1);
+    step(20);
+    for (int row = 100; row < 108; row++) begin
+      send(make(1'b1, 1, row, flip(random_word(), 36 * (row - 100) + 5)));
+    end
+    wait_idle();
+    for (int row = 108; row < 116; row++) begin
+      send(make(1'b1, 1, row, flip(random_word(), 36 * (row - 108) + 6)));
+    end
+    wait_idle();
+    set_scrub(1'b1, 1);
+    for (int row = 100; row < 108; row++) begin
+      send(make(1'b0, 1, row, '0, 9));
+    end
+    for (int row = 108; row < 116; row++) begin
+      send(make(1'b0, 1, row, '0, 1 + row % 2));
+      send(make(1'b0, 1, row - 8, '0, 1));
+    end
+    wait_idle();
+    step(3 * ROWS);
+    set_scrub(1'b0, 1);
+    step(40);
+
+    // written back by the scrubber, apart from the double error
+    for (int row = 100; row < 116; row++) begin
+      send(make(1'b0, 1, row));
+    end
+    read_and_wait(0, 20);
+    read_and_wait(1, 10);
+    read_and_wait(1, 13);
+    read_and_wait(1, 250);
+    read_and_wait(2, 200);
+    read_and_wait(3, 30);
+  endtask
+
+  task automatic check_stall(string where);
+    $display("%s: %0d outstanding, %0d buffered, %0d request credits", where, outstanding.size(), buffer_count,
+             request_credits);
+    if (outstanding.size() != STALL_OUTSTANDING || buffer_count != RSP_ENTRIES || request_credits != 0) begin
+      fail($sformatf("%s: expected %0d outstanding, %0d buffered, no request credit", where, STALL_OUTSTANDING,
+                     RSP_ENTRIES));
+    end
+  endtask
+
+  task automatic queue_mixed(int count, int gap);
+    for (int i = 0; i < count; i++) begin
+      send(make($urandom_range(1), $urandom_range(BANKS - 1), $urandom_range(ROWS - 1), random_word(), gap));
+    end
+  endtask
+
+  task automatic test_credits();
+    timed = 1'b0;
+
+    drain_period = 0;
+    queue_mixed(80, 1);
+    step(150);
+    check_stall("responses held");
+    drain_period = 4;
+    step(120);
+    drain_period = 1;
+    wait_idle();
+
+    drain_period = 0;
+    queue_mixed(100, 2);
+    step(200);
+    check_stall("responses held again");
+    drain_period = 2;
+    step(60);
+    drain_period = 0;
+    step(120);
+    check_stall("responses held after a partial drain");
+    drain_period = 1;
+    wait_idle();
+
+    queue_mixed(200, 1);
+    for (int turn = 0; turn < 6; turn++) begin
+      drain_period = 0;
+      step(30 + $urandom_range(20));
+      drain_period = 1 + $urandom_range(2);
+      step(20);
+    end
+    drain_period = 1;
+    wait_idle();
+    timed = 1'b1;
+
+    // credits flowing again after the stalls
+    queue_mixed(40, 1);
+    wait_idle();
+  endtask
+
+  task automatic test_selftest();
+    // slice input checker: every lane and syndrome bit, on clean and bad words
+    for (int setting = 0; setting < LANES * CHECK_BITS; setting++) begin
+      int lane;
+      int bank;
+      word_t word;
+      lane = setting / CHECK_BITS;
+      bank = setting % BANKS;
+      word = random_word();
+      if (setting % 4 == 1) begin
+        word = flip(word, ((setting / 4) % LANES) * LANE_BITS + setting);
+      end else if (setting % 4 == 3) begin
+        word = flip(flip(word, lane * LANE_BITS + 2), lane * LANE_BITS + 70);
+      end
+      arm_test(0, lane, setting % CHECK_BITS);
+      send(make(1'b0, bank, 30));
+      send(make(1'b1, bank, 31 + setting, word, 2));
+      send(make(1'b1, bank, 31 + setting, word));
+      wait_idle();
+    end
+    read_and_wait(2, 33);
+
+    // each bank checker: a read of another bank leaves the arm, a clean word, then a single error with no write-back
+    for (int bank = 0; bank < BANKS; bank++) begin
+      send(make(1'b1, bank, 20, random_word()));
+      plant(bank, 40, ((bank + 2) % LANES) * LANE_BITS + 11 + bank);
+      arm_test(1 + bank, bank, (3 * bank + 2) % CHECK_BITS);
+      read_and_wait((bank + 1) % BANKS, 20);
+      read_and_wait(bank, 20);
+      read_and_wait(bank, 20);
+      arm_test(1 + bank, (bank + 1) % LANES, bank);
+      send(make(1'b0, bank, 40));
+      send(make(1'b0, bank, 41, '0, 5));
+      wait_idle();
+      arm_test(1 + bank, (bank + 2) % LANES, 6);
+      send(make(1'b0, bank, 40));
+      send(make(1'b0, bank, 42, '0, 5));
+      wait_idle();
+      read_and_wait(bank, 40);
+      read_and_wait(bank, 40);
+    end
+
+    // every bank checker at every lane and syndrome bit, on clean, single and double errors
+    for (int bank = 0; bank < BANKS; bank++) begin
+      send(make(1'b1, bank, 50, random_word()));
+      for (int lane = 0; lane < LANES; lane++) begin
+        send(make(1'b1, bank, 51 + lane, flip(random_word(), lane * LANE_BITS + 9 * lane + bank)));
+      end
+      send(make(1'b1, bank, 55, flip(flip(random_word(), LANE_BITS * bank + 1), LANE_BITS * bank + 33)));
+    end
+    wait_idle();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int setting = 0; setting < LANES * CHECK_BITS; setting++) begin
+        int row;
+        row = 50 + setting % 6;
+        arm_test(1 + bank, setting / CHECK_BITS, setting % CHECK_BITS);
+        read_and_wait(bank, row);
+      end
+    end
+
+    // against a real double error in the tested lane
+    plant(2, 60, LANE_BITS + 3, LANE_BITS + 65);
+    arm_test(3, 1, 4);
+    read_and_wait(2, 60);
+    read_and_wait(2, 60);
+  endtask
+
+  task automatic test_addr_error();
+    for (int row = 4; row < 8; row++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        send(make(1'b1, bank, row, random_word()));
+      end
+    end
+    plant(1, 77, 99);
+    plant(2, 88, 222);
+
+    // same port: valid read then error write, and the reverse
+    send(make(1'b0, 0, 5, '0, 1, 2));
+    send(make(1'b1, 0, 5, flip(random_word(), 9), 1, 2, 1'b1));
+    send(make(1'b0, 0, 5, '0, 1, 2));
+    send(make(1'b0, 3, 6, '0, 1, 1, 1'b1));
+    send(make(1'b1, 3, 6, random_word(), 1, 1));
+    send(make(1'b0, 3, 6, '0, 1, 1, 1'b1));
+    send(make(1'b0, 3, 6, '0, 1, 1));
+    wait_idle();
+
+    // an error read of a bad word makes no event, a real read does
+    send(make(1'b0, 1, 77, '0, 1, 3, 1'b1));
+    send(make(1'b0, 1, 77, '0, 1, 0));
+    wait_idle();
+
+    // an error request in the write-back cycle of its bank
+    send(make(1'b0, 2, 88));
+    send(make(1'b1, 2, 89, junk_word(), 5, 0, 1'b1));
+    wait_idle();
+
+    // a random mix, back to back
+    for (int i = 0; i < 60; i++) begin
+      bit error;
+      error = ($urandom_range(2) == 0);
+      send(make($urandom_range(1), $urandom_range(BANKS - 1), 4 + $urandom_range(3),
+                error ? junk_word() : random_word(), 1, -1, error));
+    end
+    wait_idle();
+
+    for (int row = 3; row < 9; row++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        send(make(1'b0, bank, row));
+      end
+    end
+    read_and_wait(2, 89);
+  endtask
+
+  task automatic test_reset();
+    // reset in mid-traffic
+    for (int i = 0; i < 200; i++) begin
+      send(make($urandom_range(1), $urandom_range(BANKS - 1), $urandom_range(15), random_word()));
+    end
+    step(60 + $urandom_range(7));
+    apply_reset(RESET_CYCLES);
+    send(make(1'b0, 0, 3));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      send(make(1'b0, bank, ROWS - 1));
+      send(make(1'b0, bank, bank));
+    end
+    send(make(1'b1, 1, 2, random_word()));
+    send(make(1'b0, 1, 2));
+    wait_ready();
+    wait_idle();
+    if (first_arrival_after_ready != ready_cycle + 1) begin
+      fail($sformatf("first request after init at the port in cycle %0d, init_done seen in cycle %0d",
+                     first_arrival_after_ready, ready_cycle));
+    end
+
+    // a reset while a write-back is pending
+    plant(3, 9, 123);
+    send(make(1'b0, 3, 9));
+    step(4);
+    apply_reset(RESET_CYCLES);
+    send(make(1'b0, 3, 9));
+    wait_ready();
+    wait_idle();
+
+    // scrub running through a reset and the initialization, over rows written before
+    for (int row = 0; row < ROWS; row++) begin
+      send(make(1'b1, 1, row, random_word()));
+      send(make(1'b1, 2, row, random_word()));
+    end
+    wait_idle();
+    set_scrub(1'b1, 1);
+    apply_reset(RESET_CYCLES);
+    wait_ready();
+    for (int row = 0; row < ROWS; row++) begin
+      send(make(1'b0, 1, row));
+      send(make(1'b0, 2, row));
+    end
+    wait_idle();
+    set_scrub(1'b0, 1);
+
+    // a reset during initialization
+    apply_reset(RESET_CYCLES);
+    while (phase != INITIALIZING) begin
+      step();
+    end
+    step(100);
+    apply_reset(RESET_CYCLES);
+    wait_ready();
+    queue_mixed(50, 1);
+    wait_idle();
+  endtask
+
+  initial begin
+    errors = 0;
+    finished = 1'b0;
+    cycle = 0;
+    phase = IN_RESET;
+    reset_start = 0;
+    reset_release = 0;
+    ready_cycle = 0;
+    init_late_reported = 1'b0;
+    reset_hold = RESET_CYCLES - 1;
+    reset_request = 0;
+    request_count = 0;
+    timed = 1'b1;
+    drain_period = 1;
+    max_read_latency = 0;
+    response_count = 0;
+    first_response = 0;
+    last_response = 0;
+    events_seen = 0;
+    first_arrival_after_ready = -1;
+    scrub_events_allowed = 1'b0;
+    scrub_allowed_until = -1;
+    scrub_log.delete();
+    model = new();
+    clear_bench_state();
+
+    rst_n = 1'b0;
+    req_valid = 1'b0;
+    req_write = 1'b0;
+    req_error = 1'b0;
+    req_port = '0;
+    req_index = '0;
+    req_data = '0;
+    rsp_credit = 1'b0;
+    cfg_scrub_enable = 1'b0;
+    cfg_scrub_interval = 16'h0100;
+    cfg_test_arm = 1'b0;
+    cfg_test_checker = '0;
+    cfg_test_lane = '0;
+    cfg_test_bit = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "latency";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+
+    // the package's code table must be the code's rule
+    for (int position = 0; position < DATA_BITS; position++) begin
+      if (HSIAO_COL[position] != column(position)) begin
+        fail($sformatf("code column %0d is %02h in the package, %02h by the rule", position,
+                       HSIAO_COL[position], column(position)));
+      end
+    end
+
+    wait_ready();
+    case (test_name)
+      "latency":        test_latency();
+      "workload":       test_workload();
+      "errors":         test_errors();
+      "syndromes":      test_syndromes();
+      "writeback_race": test_writeback_race();
+      "scrub":          test_scrub();
+      "credits":        test_credits();
+      "selftest":       test_selftest();
+      "addr_error":     test_addr_error();
+      "reset":          test_reset();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle();
+    if (request_credits != REQ_SLOTS) begin
+      fail($sformatf("%0d request credits at the end, expected %0d", request_credits, REQ_SLOTS));
+    end
+    finish_run();
+  end
+
+endmodule
