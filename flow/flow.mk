@@ -21,7 +21,7 @@ MACROS_ocm_top := fakeram_256x64
 # the top reads the slice as a block
 BLOCK_VIEWS := $(BUILD)/ocm_slice/layout/abstract
 BLOCKS_ocm_top := ocm_slice
-SLICE_VIEWS := $(addprefix $(BLOCK_VIEWS)/,ocm_slice.lef ocm_slice_ss.lib ocm_slice_ff.lib)
+SLICE_VIEWS := $(addprefix $(BLOCK_VIEWS)/,ocm_slice.lef ocm_slice_ss.lib ocm_slice_ff.lib ocm_slice_tt.lib)
 VIEW_STAGE ?= route
 IMAGE_STAGE ?= place
 
@@ -102,6 +102,7 @@ $(BLOCK_VIEWS)/abstract.sums: $(ocm_slice_dir)/$(VIEW_STAGE).odb $(SDC_ocm_slice
 $(SLICE_VIEWS) &: $(BLOCK_VIEWS)/abstract.sums
 	$(call run_stage,ocm_slice,$(FLOW)/abstract.tcl,abstract_ss,CORNERS=SS STAGE=$(VIEW_STAGE))
 	$(call run_stage,ocm_slice,$(FLOW)/abstract.tcl,abstract_ff,CORNERS=FF STAGE=$(VIEW_STAGE))
+	$(call run_stage,ocm_slice,$(FLOW)/abstract.tcl,abstract_tt,CORNERS=TT STAGE=$(VIEW_STAGE))
 ocm_slice-abstract: $(SLICE_VIEWS)
 .PHONY: ocm_slice-abstract
 

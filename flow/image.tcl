@@ -21,4 +21,4 @@ set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-save_image -width 1600 {*}$arguments $::env(OUT)/$::env(STAGE).png
+save_image -resolution 0.15 {*}$arguments $::env(OUT)/$::env(STAGE).png

@@ -24,6 +24,7 @@ if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
+repair_design
 apply_cell_rules 1
 repair_timing -setup -skip_pin_swap
 repair_timing -hold
@@ -36,6 +37,7 @@ save_stage global_route
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $reports/route_drc.rpt
+
 # fillers of each threshold, since an SLVT cell's implant must meet its own
 set fillers {}
 foreach vt {L SL R} {

@@ -10,3 +10,6 @@ set clock_layers M5-M6
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_limit 50
+
+# four fifths of the 60 ps clock transition limit, for the wires to come
+set clock_slew_target 48

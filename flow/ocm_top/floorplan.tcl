@@ -33,13 +33,25 @@ set log_height [expr {[$log_master getHeight] / double($dbu)}]
 
 # margins and the centre channel
 # the sides and the centre channel take the whole 12 um cap (on the M3 and M5
-# track grids) to bring the die nearer 2:1; the south margin holds the NoC
-# pins on M7 and stays on the M6 track grid, the north one is a row pair
+# track grids) to bring the die nearer 2:1; the north margin is a row pair
 set halo [expr {4 * $row_height}]
 set side_margin [snap_down 12.0 0.144]
 set channel $side_margin
-set south_margin 2.176
-set north_margin 0.54
+set north_margin [expr {2 * $row_height}]
+
+# the south margin holds a buffer for every NoC pin, half filling its rows,
+# since nothing can stand on the 130 um of M7 up to the spine; it ends on the
+# M6 track grid
+set noc_pins 0
+foreach bterm [$block getBTerms] {
+  if {[string match noc* [$bterm getName]]} {
+    incr noc_pins
+  }
+}
+set port_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set buffer_width [expr {[$port_buffer getWidth] / double($dbu)}]
+set buffer_rows [expr {int(ceil(2.0 * $noc_pins * $buffer_width / (2 * $slice_width + $channel)))}]
+set south_margin [snap_up [expr {2 * $row_height + $buffer_rows * $row_height + $halo}] [expr {2 * 0.032}]]
 
 # spine height
 # the largest of: the upright log macros with their keep-outs, the wires that
@@ -157,6 +169,12 @@ foreach row [list $south_row $north_row] {
 set column_x0 [expr {$side_margin + $slice_width}]
 set column_x1 [expr {$column_x0 + $channel}]
 cut_rows $column_x0 $spine_y0 $column_x1 $spine_y1
+
+# the rows along the south and north edges are for the port buffers alone;
+# a soft blockage keeps the logic out during placement, and the legalizer may
+# still put buffers there
+create_blockage -soft -region [list 0 0 $die_width $south_row]
+create_blockage -soft -region [list 0 [expr {$north_row + $slice_height}] $die_width $die_height]
 
 # rows and taps
 tapcell -distance 25.0 -tapcell_master TAPCELL_ASAP7_75t_L \
