@@ -5,8 +5,11 @@ The architecture was reviewed before design work by reviewers who had no part
 in it and were given only the requirements and the architecture. Each finding
 is a failing case that they worked through and showed. Findings R1 to R10 come
 from the first review and S1 to S5 from a second review of the revised
-architecture. Every fix is part of the specification, and the last column
-names the run or check that covers it.
+architecture. Rows M1 to M4 are failing cases that the protocol models found,
+and rows L1 to L7 are weaknesses found later in the benches, mutants and first
+layouts. These later rows were not reviewed. Every fix is part of the
+specification, and the last column names the run or check that covers it, or
+says that none does.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
@@ -18,15 +21,26 @@ names the run or check that covers it.
    "R4", "An out-of-range address has no ordered way back. Answered at the top it overtakes an older response, and sent on by its slice bits it overwrites a valid word. With three banks, bank code 3 maps nowhere.", "medium", "``req_error`` on the slice request, answered by the slice in issue order without a bank access. A bank field of ``BANKS`` or more is an address error.", "``ocm_top_tb`` addr_error, ``ocm_slice_tb`` addr_error"
    "R5", "The write-back issued in the cycle the comparator first saw the corrected words, so a faulty corrector could store a double error in a correctable word.", "medium", "Write-back at *t* + 6 only after agreement, none on disagreement (with ``rsp_error`` = 1), cancel window widened to writes issued in *t* + 2 to *t* + 6.", "bank model, ``ocm_slice_tb`` writeback_race, ``ocm_top_tb`` collide"
    "R6", "A field self-test makes a real disagreement and raises the fault line, 28 times for a full test, and cannot be told from a comparator fault.", "medium", "Self-test events are marked and kept off the fault line, and the response uses the first corrector. The exact-difference rule of S3 completes the fix.", "``ocm_top_tb`` selftest, ``ocm_slice_tb`` selftest"
-   "R7", "With 12 um margins on all sides, a 48 um spine and upright log macros, the die is 548 x 322 um (1.70:1). The crossing count of 1,250 left out about 220 event and configuration wires.", "medium", "North and south margins near zero, a cell-free column at the spine's centre, 1,470 crossing wires. Rotating the log macros was withdrawn under S2, and the die is 560 x 306 um.", "floorplan check script, global-route congestion at the spine's centre"
+   "R7", "With 12 um margins on all sides, a 48 um spine and upright log macros, the die is 548 x 322 um (1.70:1). The crossing count of 1,250 left out about 220 event and configuration wires.", "medium", "North and south margins near zero, a cell-free column at the spine's centre, 1,470 crossing wires. Rotating the log macros was withdrawn under S2. See L7 for the die.", "floorplan check script, global-route congestion at the spine's centre"
    "R8", "With the IR drop split 1.0% slice and 2.0% top, the macro rows alone (2.2 W/mm\ :sup:`2`) give about 3.7% at the top with one feed point per bump, and 1.8% with points across the pad, while a slice fed on its pins uses about 0.2%.", "medium", "Split 0.6% slice and 2.4% top, each bump as several points across its pad, M8 and M9 pitch over the macro rows from the slice's measured current.", "sign-off IR analysis at both levels, IR split script"
    "R9", "A cell derate for the typical-only macro views replaced the global one, so the aging derate missed the macros and clock-to-output was timed at 240 ps instead of 249 ps.", "medium", "The grade sets 1.144 late and 0.90 early on the macros' own cells.", "grade script's timing report of the macro arcs, sign-off constraint check"
    "R10", "Four ports writing bad words in consecutive cycles give 12 events a cycle against one record out, each single-bit error costs at least four records and a drain takes about 140 cycles, so 1% injection in the sustained run loses records after about 6,000 cycles.", "low", "Sustained and burst capacity stated in the interface. Injection runs apart from the throughput run in bursts within capacity, and a separate run fills the queue and the log.", "``ocm_top_tb`` inject and overflow"
    "S1", "Synthesis can merge the two decoder or corrector copies, which compute the same function of the same inputs. A fault in the shared logic then reaches both, and the comparator sees agreement.", "high", "Each copy with its registers is its own module instance (``ocm_secded_syndrome``, ``ocm_secded_correct``), kept as a hierarchy boundary in synthesis. A script checks that both copies exist in every final netlist.", "decoder-copy check script on the synthesized and routed netlists, ``ocm_top_tb`` selftest"
-   "S2", "Log macros at R90 cannot be manufactured in a FinFET process, whose gates have one fixed orientation.", "high", "Macros only at R0, MX, MY and R180. The spine is at least 42 um plus clearance (44 um), and the die is about 560 x 306 um.", "floorplan check script (macro orientation), sign-off DRC"
+   "S2", "Log macros at R90 cannot be manufactured in a FinFET process, whose gates have one fixed orientation.", "high", "Macros only at R0, MX, MY and R180. The spine is at least the upright log macros with their keep-outs (44.2 um).", "floorplan check script (macro orientation), sign-off DRC"
    "S3", "A self-test accepting any difference hides a real double error, whose syndrome with one inverted bit can look like a single-bit error to the second decoder, and it hides a faulty first corrector.", "high", "Exact-difference rule. Masks, response and correction come from the first decoder and corrector, and a self-tested read is not written back.", "``ocm_top_tb`` selftest (against a real double error), ``ocm_slice_tb`` selftest"
    "S4", "An event with one error class per word hides a single-bit error in one lane behind a double error in another.", "medium", "Separate single-bit and uncorrectable lane masks plus a disagreement flag in every event and record.", "``ocm_top_tb`` inject (single in lane 0 with double in lane 2), ``ocm_slice_tb`` errors"
    "S5", "With four slots and four response entries, each credit loop of four cycles is already full, and any pipeline stage in the spine caps a slice at four accesses in five cycles.", "medium", "6 request slots, 6 response entries per slice and a 12-entry output queue, which cover loops of up to 6 cycles.", "order model, ``ocm_top_tb`` workload, ``ocm_slice_tb`` credits"
+   "M1", "Five corrected reads of one bank in consecutive cycles, then a read of the bank: the five write-backs land one after the other and the read waits 5 cycles, not the one cycle stated.", "medium", "The specification states the 5-cycle bound and that every later request of the slice waits too.", "bank model (fails with limits of 1 and 4), ``tests/cases/bank_writeback_stall.txt``. The slice bench checks a single write-back stall only."
+   "M2", "With the cancel rule removed, the shortest failure is a scrub read of a row with a single error, a write to the row, and the scrub write-back overwriting that write.", "medium", "The cancel rule covers scrub write-backs, as the RTL does.", "bank model, ``tests/cases/bank_writeback_cancel.txt``, ``ocm_slice_tb`` writeback_race (request reads)"
+   "M3", "An output queue of one entry with two input slots: two requests fill the slots, and the issue rule that counts them never lets either issue.", "medium", "The output queue holds at least as many entries as there are slots (12 against 6).", "order model (deadlock with the sizes changed)"
+   "M4", "A write-back pending when a core reset starts waits through initialization and then overwrites the zero word.", "medium", "Reset clears the write-back register with the pipeline.", "``ocm_slice_tb`` reset (a reset while a write-back is pending), bank model"
+   "L1", "The self-test's expected syndrome difference is built from the same wire that injects it, so an injection stuck at 0 (lane 3, bit 6 of the slice input checker) passes silently.", "medium", "None. The design is unchanged, and a stuck injection shows only as a self-test that never reports a difference.", "surviving mutant of the slice bench, listed, no test"
+   "L2", "One read register feeds both decoders, and one delayed copy of it feeds both correctors. A fault in either register reaches both copies, and the comparator sees agreement.", "medium", "None. The end-to-end code covers it, because the initiator decodes the response, and the next read of the word finds the error again.", "listed, no test"
+   "L3", "The corrected-word comparator stuck at agree cannot be shown from the ports. Only a self-test makes the two correctors differ, and it masks the tested lane's corrected-word compare.", "medium", "None.", "surviving mutant of the slice bench, listed, no test"
+   "L4", "SELFTEST written again while a checker is armed: several checkers may be armed at once, and ``arm`` then shows only the newly selected one.", "low", "The interface states that arms are kept per checker and that software waits for ``arm`` = 0 before it selects another checker.", "listed, no test"
+   "L5", "Responses are not checked again inside the block after the bank checker, so a fault in the output queue, response buffers or port output registers is not logged.", "low", "None. The initiator's own decode covers that path.", "listed, no test"
+   "L6", "A port holding ``rsp_ready`` low stalls other ports' traffic through the shared response buffer of each slice whose head entry it owns.", "low", "None. It is not a deadlock, and the interface states it.", "order model, ``ocm_top_tb`` backpressure"
+   "L7", "The top's own logic synthesizes to 70,295 cells (commit c203079) against 36,000 planned, close to the limit of 72,000. Its cells set the spine, and the die is about 560 x 320 um, 1.75:1 against 2:1.", "medium", "The spine is computed from the top's cell area. The outline target is not met, and the top floorplan is being reworked.", "floorplan check (outline), listed"
 
 The reviews also worked through and found sound: head-of-line saturation near
 2.62 accesses a cycle, the order-queue argument that no two ports wait on each

@@ -1,8 +1,9 @@
 Aegina-OCM integration notes
 ============================
 
-Aegina-OCM is delivered as one hard macro, ``ocm_top``, of about 560 x 306 um
-in the ASAP7 PDK. It contains four instances of the hardened slice and is
+Aegina-OCM is delivered as one hard macro, ``ocm_top``, in the ASAP7 PDK. The
+top floorplan run at commit c203079 gives a die of 560.3 x 319.9 um, which
+will grow with the slice outline (estimate until the floorplan is final). It contains four instances of the hardened slice and is
 designed to close at SS, 0.63 V and 100 C for a 714 ps core clock under the
 project's aging grade. The SoC connects four NoC ports from its safety-domain NoC, an
 APB4 slave, the fault line to its safety manager, two clocks, two resets and
@@ -19,9 +20,9 @@ Pins and timing budgets
    "``noc0_*`` to ``noc3_*``", "south, lanes 0 and 1 under the south-west slice, lanes 2 and 3 under the south-east slice, address and control near the centre", "``clk``", "320 ps", "320 ps"
    "``apb_*``", "east, at the spine", "``pclk``", "2.2 ns", "2.2 ns"
    "``fault``", "east, at the spine", "``clk``", "", "350 ps"
-   "``clk``, ``rst_n``", "south end of the centre channel", "", "", ""
-   "``pclk``, ``presetn``", "east, at the spine", "", "", ""
-   "``scan_en``, ``scan_in``, ``scan_out``", "west", "", "", ""
+   "``clk``, ``rst_n``", "south end of the centre channel", "", "``rst_n`` 320 ps, 3 ns in shift", ""
+   "``pclk``, ``presetn``", "east, at the spine", "", "``presetn`` 320 ps, 3 ns in shift", ""
+   "``scan_en``, ``scan_in``, ``scan_out``", "west", "``clk`` or ``pclk``", "320 ps, 3 ns in shift", "320 ps, 3 ns in shift"
 
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and a 10 fF
 load on each output. They are measured from the mean arrival of the clock at
@@ -29,7 +30,9 @@ the block's own port registers, so the SoC's registers on these paths must be
 clocked at that arrival. The block's clock insertion delay is at most 650 ps
 from its ``clk`` pin, and the Liberty view gives the value of the built tree.
 Every NoC and APB signal is registered inside the block, and ``fault`` comes
-from a register.
+from a register. The specification gives the scan and reset pins no budget, so
+the block's timing checks hold them to the NoC budget in functional mode and
+to 3 ns in shift mode. The resets are synchronized inside the block.
 
 Clocks
 ------
@@ -78,13 +81,14 @@ every period of 96 M6 tracks (6.144 um at the 64 nm pitch) the middle 32
 tracks (2.048 um) are kept free of the block's wires and power straps. The
 pattern is symmetric about each slice's horizontal mid-line, with a band
 centred on the mid-line and further bands every 6.144 um north and south of
-it. A slice of 131 um height holds 21 bands (672 tracks). The bands continue
+it. A slice of 132.3 um height holds 21 bands (672 tracks). The bands continue
 at the same heights through the channel between the slices and the east and
 west margins, so a link can cross the full width of the die over each row of
 slices. The spine between the rows has no bands.
 
-With the present outline the mid-lines are 65.5 um and 240.5 um above the
-south edge of the die (estimate until the outline is final). The LEF view has
+In the top floorplan run at commit c203079 the mid-lines are 68.9 um and
+253.2 um above the south edge of the die. They move with the outline, and the
+LEF view gives the final positions. The LEF view has
 no M6 obstruction over the bands, and the GDS has no M6 shape in them.
 
 Power
@@ -102,11 +106,11 @@ known.
 Scan
 ----
 
-The block has 48 scan chains with at most about 1,500 flops each, so loading
-one pattern takes at most about 15 us at the 100 MHz shift clock. Chains 0 to
-31 run through the slices (chain 8\ *s* + *c* through chain *c* of slice *s*),
-chains 32 to 46 through the top's ``clk`` flops and chain 47 through its
-``pclk`` flops, which shifts on ``pclk``. In shift mode ``scan_en`` is 1 and
+The block has 56 scan chains with at most 1,500 flops each, so loading one
+pattern takes at most 15 us at the 100 MHz shift clock. Chains 0 to 39 run
+through the slices (chain 10\ *s* + *c* through chain *c* of slice *s*, about
+1,260 flops each), chains 40 to 54 through the top's ``clk`` flops and chain
+55 through its ``pclk`` flops, which shifts on ``pclk``. In shift mode ``scan_en`` is 1 and
 both clocks run at 100 MHz. In functional mode ``scan_en`` must be held at 0.
 Clock gates take ``scan_en`` as their test enable, so every flop shifts. The
 chain lengths of the built block are reported with the hand-off views.
@@ -116,7 +120,8 @@ Hand-off views
 
 ``make handoff`` builds the views of each level and writes them to
 ``build/handoff/ocm_top/`` and ``build/handoff/ocm_slice/``. The slice views
-are for reference, since the SoC uses only the top.
+are for reference, since the SoC uses only the top. The target is not yet in
+the Makefile, and no view has been built.
 
 .. csv-table::
    :header: "View", "File", "Content"

@@ -43,11 +43,11 @@ In the table *N* is the port number, 0 to 3 (``noc0_req_valid`` to
    "``pclk``", "in", "1", "", "APB clock, asynchronous to ``clk``"
    "``presetn``", "in", "1", "", "APB reset, active low, asynchronous assertion"
    "``scan_en``", "in", "1", "", "scan shift enable, 0 in functional mode"
-   "``scan_in``", "in", "48", "", "scan chain inputs"
-   "``scan_out``", "out", "48", "", "scan chain outputs"
+   "``scan_in``", "in", "56", "", "scan chain inputs"
+   "``scan_out``", "out", "56", "", "scan chain outputs"
 
-Scan chain 8\ *s* + *c* runs through chain *c* (0 to 7) of slice *s*, chains
-32 to 46 are the top's ``clk`` chains and chain 47 is its ``pclk`` chain. In
+Scan chain 10\ *s* + *c* runs through chain *c* (0 to 9) of slice *s*, chains
+40 to 54 are the top's ``clk`` chains and chain 55 is its ``pclk`` chain. In
 the RTL, ``scan_out`` is driven low and the chains are stitched in the layout
 flow.
 
@@ -58,7 +58,9 @@ A transfer takes place in a cycle in which valid and ready are both high. Once
 ``nocN_rsp_valid`` is high, the response (valid, data and error) is held
 unchanged until it is transferred, except by a core reset.
 ``nocN_req_ready`` does not depend combinationally on ``nocN_req_valid``. The
-block registers every NoC input and output.
+block registers every NoC input and output. ``nocN_rsp_valid`` and
+``nocN_rsp_error`` are reset, but ``nocN_rsp_data`` is not, and it is unknown
+until the port's first response.
 
 Every request accepted outside a core reset gets exactly one response, and a
 port's responses come in the order of its requests, whatever slices they
@@ -207,8 +209,10 @@ response has been delivered sees the written data, or that of a later write.
    "a self-test and a real error at the same checker", "The real error is reported from the first decoder with its masks, and an uncorrectable lane raises ``fault``. A double error stays a double error. See Self-test."
    "events when the queue or the log is full", "Further events are lost and counted, ``fault`` is raised, and the kept records keep their order. See Event capacity."
    "a SELFTEST arm and checks in flight", "The arm reaches the checker a few cycles after the APB write ends. A check in those cycles may or may not carry the test. Arm only when the checker is idle to test a chosen check."
+   "SELFTEST written again while a checker is armed", "Every checker keeps its own arm, lane and bit, so several can be armed at once and a write that arms another checker leaves a pending test as it is. ``arm`` shows only the checker selected by the last write."
    "a FAULT clear and a new fault event in the same cycle", "The event wins, and the line is high again after the clear."
-   "a LOG_POP and a record write in the same cycle", "Both take effect. No record is lost, and LOG_COUNT changes by the sum."
+   "a LOG_POP and a record write in the same cycle", "Both take effect and LOG_COUNT changes by the sum, except when the log holds 256 records. The record is then lost and counted, and the pop still takes effect."
+   "a LOG_DATA read and records waiting in the queue", "The read holds the log macros for one cycle, in which no record is written. The queue keeps the events, within the limits of Event capacity."
 
 Checkers and events
 -------------------
@@ -287,9 +291,12 @@ never hide a double error or make one look correctable.
 ``arm`` reads 1 from the write until the tested check's event has reached the
 FCU. A checker that sees no traffic stays armed and reports nothing. A core
 reset clears the arm, and a checker number of 28 or more arms nothing.
-``arm`` reads the state of the checker selected in the register. The lane and
-bit of a pending test follow the register, so software writes SELFTEST again
-only after ``arm`` reads 0, and the outcome of an earlier write is not defined.
+
+Each of the 28 checkers keeps its own arm state, and takes the lane and bit
+when it is armed. Several checkers can be armed at once. ``arm`` reads the
+state of the checker named in the last SELFTEST write, so software that needs
+the outcome of each test waits for ``arm`` = 0 before it selects another
+checker. A write with ``arm`` = 0 changes the selection and arms nothing.
 
 Fault line
 ----------
@@ -333,18 +340,21 @@ detected *k* cycles apart carry stamps *k* apart.
 Event capacity
 ~~~~~~~~~~~~~~
 
-The event queue holds 32 events. With *q* events queued at the start of a
-cycle and *e* events detected in it, the first min(*e*, 32 - *q*) in checker
-order enter the queue and the rest are lost. At the end of every cycle in
-which the queue is not empty, its oldest event leaves. It is written to the log
-if the log holds fewer than 256 unread records, and is counted lost otherwise.
+The event queue holds 32 events. The events of one detection cycle reach the
+queue together, a fixed number of cycles later. With *q* events queued at that
+point and *e* events arriving, the first min(*e*, 32 - *q* + *p*) in checker
+order enter the queue and the rest are lost, where *p* is 1 if the oldest event
+leaves in the same cycle and 0 otherwise. The oldest event leaves in every
+cycle in which the queue is not empty, except a cycle in which a LOG_DATA read
+holds the log macros. It is written to the log if the log holds fewer than 256
+unread records, and is counted lost otherwise.
 A testbench that loses no event keeps within these numbers:
 
 .. csv-table::
    :header: "Limit", "Value"
    :widths: 55, 45
 
-   "events detected in any *n* consecutive cycles, queue empty before", "at most 31 + *n*"
+   "events detected in any *n* consecutive cycles, queue empty before", "at most 31 + *n*, less one for each LOG_DATA read in those cycles"
    "simple burst rule that meets the line above", "at most 30 events in any 32 consecutive cycles"
    "unread records in the log", "at most 256"
    "sustained rate with the log drained continuously", "one event per drain time, about one in 140 cycles"
@@ -380,7 +390,7 @@ bridge.
    :widths: 9, 13, 8, 13, 57
 
    "0x000", "ID", "RO", "0x4F434D01", "identification"
-   "0x004", "STATUS", "RO", "live", "[0] core_reset: the core is in reset or initializing. [1] pending: an access interrupted by a core reset has not ended yet. Answered in the ``pclk`` domain without a core access."
+   "0x004", "STATUS", "RO", "live", "[0] core_reset: the core is in reset or initializing. [1] pending: an access has been interrupted by a core reset since ``presetn`` last ended. Answered in the ``pclk`` domain without a core access."
    "0x008", "FAULT", "RW", "0", "[0] fault line, [1] uncorrectable seen, [2] disagreement seen, [3] event lost. A write with bit 0 = 1 clears all four bits and LOST and drops the line. A write with bit 0 = 0 has no effect."
    "0x00C", "LOST", "RO", "0", "[15:0] lost events, saturating"
    "0x010", "LOG_COUNT", "RO", "0", "[8:0] unread records, 0 to 256"
@@ -437,14 +447,15 @@ initialization such an access may be served at once or wait until it ends.
 Either is correct. An access that was in progress when the core reset began
 is marked pending, and it ends after the core leaves reset with
 ``apb_pslverr`` = 1, read data zero and no effect. STATUS is answered at once
-throughout, with ``core_reset`` = 1 until initialization ends. A single APB
-manager always reads ``pending`` = 0, because the interrupted access holds the
-bus until it ends.
+throughout, with ``core_reset`` = 1 until initialization ends. ``pending`` is
+set when an access is interrupted and stays set after that access has ended,
+until ``presetn``.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-``presetn`` returns the APB slave to idle and clears the pending mark. A core
+``presetn`` returns the APB slave to idle and clears the pending mark.
+``apb_pready`` is low within four ``pclk`` cycles after ``presetn`` falls. A core
 register write that was in flight when ``presetn`` fell either takes effect
 once or not at all, and no other access is made. The NoC ports, the log, FAULT
 and the configuration are not affected. The first APB access after
@@ -487,13 +498,13 @@ inside the slice, and the top registers the other side.
    "``cfg_scrub_enable``", "in", "1", "SCRUB enable"
    "``cfg_scrub_interval``", "in", "16", "SCRUB interval"
    "``cfg_test_arm``", "in", "1", "one-cycle pulse, arm the selected checker"
-   "``cfg_test_checker``", "in", "3", "slice checker, 0 to 4"
+   "``cfg_test_checker``", "in", "3", "slice checker, 0 to 4, and 5 to 7 arm nothing"
    "``cfg_test_lane``", "in", "2", "self-test lane"
    "``cfg_test_bit``", "in", "3", "self-test syndrome bit"
    "``init_done``", "out", "1", "initialization has ended"
    "``scan_en``", "in", "1", "scan shift enable"
-   "``scan_in``", "in", "8", "scan chain inputs"
-   "``scan_out``", "out", "8", "scan chain outputs, driven low in the RTL"
+   "``scan_in``", "in", "10", "scan chain inputs"
+   "``scan_out``", "out", "10", "scan chain outputs, driven low in the RTL"
 
 Slice checker 0 is the slice input checker and checker 1 + *b* the checker of
 bank *b*, so slice *s*'s checker *k* is FCU checker 8 + *s* for *k* = 0 and
@@ -508,21 +519,37 @@ The top holds 6 request credits per slice after reset and spends one per
 request. The slice holds 6 response credits and spends one per response. Each
 credit pulse returns one credit, and neither side sends without one.
 
-After ``rst_n`` rises the slice initializes all rows, returns no request
-credits and holds ``init_done`` low. ``init_done`` rises between 256 and 260
-cycles after the first cycle in which ``rst_n`` is high, and stays high until
-the next reset. The top sends no request before ``init_done`` is high.
+The slice registers ``rst_n`` once. Its outputs are quiet (``req_credit``,
+``rsp_valid``, ``evt_valid`` and ``init_done`` low) from the third cycle after
+``rst_n`` falls. After ``rst_n`` rises the slice initializes all rows, returns
+no request credits and holds ``init_done`` low. ``init_done`` rises between 256
+and 259 cycles after the first cycle in which ``rst_n`` is high, and stays high
+until the next reset. The top sends no request before ``init_done`` is high.
+``rsp_data`` is not reset.
 
 The slice issues requests strictly in arrival order and sends responses in
 issue order. A request with ``req_error`` = 1 is answered in its place with
-``rsp_error`` = 1 and all-zero data, with no bank access and no bank event.
-With request *t* at the slice port, its bank idle and a response credit
-available, ``rsp_valid`` is high in *t* + 6. A request issues only while the
-responses in flight, those queued and those owed to requests in the input
-slots fit into the 12-entry output queue. With response credits withheld the
-queue fills, issue stops and no response is lost.
+``rsp_error`` = 1 and all-zero data, with no bank access and no event, even
+when it is a write. With request *t* at the slice port, its bank free and a
+response credit available, ``rsp_valid`` is high in *t* + 6, for reads, writes
+and address errors alike.
+
+A request issues only while fewer than 12 responses have issued and not yet
+been sent. With response credits withheld, exactly 18 requests stay without a
+response once the 6 credits are spent, 6 in the input slots and 12 issued, and
+no response is lost. A request for a bank that has a write-back in that cycle
+waits, up to 5 cycles in all behind consecutive write-backs, and the requests
+behind it wait too. Whether a write that meets a write-back cycle of its bank
+waits is not part of the interface, because the outcome is the same.
 
 The slice input checker's event for a write at the slice port in cycle *t* is
-at the slice's event port in *t* + 4. A bank event is at the event port one
-cycle after the read's response is at the response port. Events of a scrub
-read appear at the same point of the scrub read's pipeline.
+at the slice's event port in *t* + 4. A bank event is at the event port 6
+cycles after the read issues, which is *t* + 7 for an uncontended read and one
+cycle after its response. Events of a scrub read appear at the same point of
+the scrub read's pipeline.
+
+With scrubbing enabled, each bank makes its first scrub read right after
+initialization ends. Later scrub reads of an idle bank are spaced by the
+interval or the interval plus one cycle, in increasing row order. A bank is not
+idle in a cycle with a write-back, nor while the oldest request targets it,
+even when that request is held by the output queue rule.

@@ -82,8 +82,10 @@ configuration ports.
 Every flop is a scan flop. Flops use synchronous reset, because the ASAP7 scan
 flop has no reset pin. Clock gates take ``scan_en`` as their test enable. The
 chains are stitched by location after a first placement, one clock per chain,
-with at most about 1,500 flops per chain. A slice has 8 chains and the top 15
-``clk`` chains and one ``pclk`` chain, 48 chains at the top's ports.
+with at most 1,500 flops per chain. A slice has 12,562 flops (synthesis at
+commit c203079) and therefore 10 chains of about 1,260 flops. The top has 15
+``clk`` chains and one ``pclk`` chain, which gives 56 chains at the top's
+ports.
 
 Data format and code
 --------------------
@@ -119,10 +121,19 @@ Top units
 
 A port accepts a request only while its order queue has a free entry. Each
 order queue entry names the slice that owes the next response, and a port
-takes a response only from the slice at the head of its queue. Responses stay
-in order per port even when the NoC holds ``rsp_ready`` low. Because every
-slice accepts requests in global time order and issues them in arrival order,
-two ports can never wait on each other's slices.
+takes a response only from the slice at the head of its queue, and only when
+the head entry of that slice's response buffer is its own. The order queue
+entry and the response buffer entry are both freed, and ``rsp_credit`` sent,
+when the response moves into the port output register. Responses stay in order
+per port even when the NoC holds ``rsp_ready`` low. Because every slice accepts
+requests in global time order and issues them in arrival order, two ports can
+never wait on each other's slices.
+
+A port that holds ``rsp_ready`` low stops the response buffer of every slice
+whose head entry it owns, and with it the other ports' responses from those
+slices. This costs throughput but cannot deadlock, because the oldest granted
+request is at the head of its port's order queue and of every queue of its
+slice, and so can always finish once ``rsp_ready`` rises.
 
 Slice units and pipeline
 ------------------------
@@ -153,21 +164,31 @@ which the request is valid at the slice port.
    "*t*\ +5", "comparison of syndromes and corrected words, bank select, output register, write-back request"
    "*t*\ +6", "response at the slice port, write-back drives the macro"
 
-A request issues only while the responses in flight, those queued and those
-owed to requests still in the input slots fit into the 12-entry output queue.
-A request waits one cycle when its bank has a write-back in that cycle. A
-response leaves the slice only with a response credit, and otherwise waits in
-the output queue, which is bypassed when it is empty and a credit is
-available.
+A request issues only while fewer than 12 responses have issued and not yet
+left the slice, so the 12-entry output queue cannot overflow. A response
+leaves the slice only with a response credit, and otherwise waits in the
+output queue, which is bypassed when it is empty and a credit is available.
+
+A write-back takes its bank for one cycle, and a request for that bank waits.
+Every read issued in the five cycles before a request can end in a write-back,
+so a request can wait up to 5 cycles. The slice issues in arrival order, and
+every later request waits with it, whatever its bank. A scrub read is made only
+in a cycle in which the bank has no write-back and the oldest request does not
+target it, even when that request is held by the output queue rule.
 
 The write-back is requested only after the comparator has seen both corrected
 words agree, so that a faulty corrector can never turn a correctable word into
 a stored double error. On a disagreement nothing is written back and the
 response is flagged as an error. A pending write-back is dropped when a write
-to the same bank and row issues after the read (cycles *t*\ +2 to *t*\ +6),
-because the new data must win. A read of the row that issues before the
-write-back lands sees the old word, corrects it again and logs a second event.
-Scrub reads use the same path and the same cancel rule.
+to the same bank and row issues after the read, because the new data must win.
+The compare covers writes issued in cycles *t*\ +2 to *t*\ +5 of the read,
+the last of them being the cycle in which the write-back register loads. A
+write cannot issue in *t*\ +6, the cycle of the write-back itself. A read of
+the row that issues before the write-back lands sees the old word, corrects it
+again and logs a second event. Scrub reads use the same path, and their
+write-backs are cancelled by the same rule. A reset clears the write-back
+register with the rest of the pipeline, so initialization never meets a
+write-back from before the reset.
 
 At the top, a read accepted at a NoC port in cycle *T* is in the port stage
 register at *T*\ +1, in the crossbar output register (slice cycle *t*) at
@@ -197,7 +218,11 @@ on one path) without losing throughput.
 The output queue must hold every response between issue and departure. Five
 cycles pass from issue to the output register, and a response credit loop of
 up to six cycles can hold a response back, so 12 entries cover both with one
-to spare.
+to spare. The queue must also hold at least as many entries as there are input
+slots. A stricter issue rule that counted the requests in the slots would
+otherwise deadlock with the slots full and the queue empty, and the order model
+checks the design under that stricter rule. Twelve entries against six slots
+meet it.
 
 Checkers and the FCU
 --------------------
@@ -254,20 +279,25 @@ Floorplan of the slice
 ----------------------
 
 The slice is a 2:1 rectangle at 62% utilization, counting cells, taps and
-macros over the core area. The floorplan script computes the outline from the
-synthesized cell area. With the planned 65,000 instances at an average of
-about 0.133 um\ :sup:`2` the cells take about 8,640 um\ :sup:`2`
-(estimate), and the twelve macros take 8 x 1,404.5 + 4 x 351.1 = 12,640
-um\ :sup:`2`. The core is then (12,640 + 8,640) / 0.62 = 34,320 um\ :sup:`2`,
-which as a 2:1 rectangle is 262 x 131 um.
+macros over the core area. The twelve macros take 8 x 1,404.5 + 4 x 351.1 =
+12,640 um\ :sup:`2`. The floorplan script computes the outline from the cell
+area of the scan netlist, which is 8,422 um\ :sup:`2` for the slice's 47,892
+synthesized cells (commit c203079). That gives a die of 262.2 x 132.3 um.
+The routed slice of the layout flow at the same commit grew its cells to
+about 10,980 um\ :sup:`2` (timing and electrical repair 1,722, hold buffers
+708, clock tree 129), which puts it near 67% utilization, above the target. Sized for the routed area, the core is
+(12,640 + 10,980) / 0.62 = 38,100 um\ :sup:`2`, about 276 x 138 um as a 2:1
+rectangle. The placed slice holds about 66,000 to 76,000 instances with taps,
+buffers and the clock tree (estimate). That is the nearest to the planned
+65,000 of the accepted bank counts, so ``BANKS`` stays 4.
 
 The macros stand in one row along the south edge in bank order. In each bank
 the two 256x128 macros face each other (one at MY) across a channel that holds
 the bank's read register, decoders, correctors and comparator, and the 256x32
 stands beside them with its pins toward a narrow channel of its own. Only R0,
 MX, MY and R180 are used. The four banks take 4 x (2 x 16.72 + 8.36) = 167.2 um
-of the 262 um width, leaving 94.8 um for the eight channels. The macros are
-84 um tall, so a band of about 47 um remains along the north edge for the input
+of the width, and the rest is shared among the eight channels. The macros are
+84 um tall, so a band of about 50 um remains along the north edge for the input
 stage, the issue logic and the output queue.
 
 All ports, about 770 signal pins, are on the north edge, which faces the spine
@@ -290,22 +320,32 @@ are placed in the west half of the spine, lanes 2 and 3 in the east half, and
 the arbiters, order queues, reset logic and clock root in the middle. The FCU,
 the two log macros and the APB bridge sit at the east end of the spine.
 
-The spine height is set by the log macros. They stand upright, 42 um tall,
-because a macro at R90 cannot be manufactured in this FinFET process. With a
-1 um clearance above and below, the spine is 44 um. About 1,470 wires cross the
-middle of the spine: 576 request lane bits, 576 response lane bits, the events
-and configuration of the two west slices on their way to the FCU, the west
-halves of the top's checkers, and control. A column at the spine's centre is
-kept free of cells, where M2, M4 and M6 give about 40 usable tracks per micron,
-so the crossing needs about 37 um of the 44 um. The top's own cells (about
-36,000 instances) fill roughly a fifth of the spine and channel area
-(estimate), so the spine is set by the macros and the wiring, not by the
-cells.
+The spine height is the largest of three figures, each computed by the
+floorplan script:
+
+* the log macros, which stand upright (42 um) because a macro at R90 cannot be
+  manufactured in this FinFET process, with a keep-out of four rows (1.08 um)
+  above and below, 44.2 um in all
+* the wires that cross the middle of the spine, about 1,470 (576 request lane
+  bits, 576 response lane bits, the events and configuration of the two west
+  slices on their way to the FCU, the west halves of the top's checkers, and
+  control) at about 40 usable tracks per micron of M2, M4 and M6 in the
+  cell-free column at the spine's centre, 36.8 um
+* the top's own cells at 62% utilization over the spine width left beside the
+  centre column and the log macros
+
+The top's own logic synthesizes to 70,295 cells with the slices as black boxes
+(commit c203079), about twice the planned 36,000. Its response buffers, port
+stages, FCU and output registers hold most of its 21,017 flops. The cells
+therefore set the spine, not the macros. The row pitch (slice height plus
+spine) is then rounded up to a whole number of M6 band periods, so that both
+rows of slices share one band pattern.
 
 The NoC pins are on the south edge, lanes 0 and 1 under ``u_slice0``, lanes 2
 and 3 under ``u_slice1``, address and control near the centre, and reach the
-spine on M7 over the bottom slices. The north and south margins are therefore
-kept near zero. ``clk`` and ``rst_n`` enter at the south end of the centre
+spine on M7 over the bottom slices. The north margin is
+one row pair. The south margin holds a buffer for each NoC pin, because no
+cell can stand under the M7 wires over the slices. ``clk`` and ``rst_n`` enter at the south end of the centre
 channel, the APB pins, ``pclk``, ``presetn`` and ``fault`` on the east edge at
 the spine, and the scan pins on the west edge. The die follows from these
 choices:
@@ -314,11 +354,16 @@ choices:
    :header: "Dimension", "Sum", "Result (um)"
    :widths: 20, 55, 25
 
-   "width", "12 margin + 262 slice + 12 channel + 262 slice + 12 margin", "560"
-   "height", "131 slice + 44 spine + 131 slice, margins near zero", "306"
+   "width", "12.0 margin + 262.2 slice + 12.0 channel + 262.2 slice + 12.0 margin", "560.3"
+   "spine", "13,165 um\ :sup:`2` of cells / 0.62 / 451 um of width = 47.1, rounded up in the row pitch", "52.0"
+   "height", "2.8 margin + 132.3 slice + 52.0 spine + 132.3 slice + 0.5 margin", "319.9"
 
-The die is about 560 x 306 um, an aspect ratio of 1.83. The spine height is
-to be checked against the global-route congestion map at the spine's centre.
+These figures come from the top floorplan run of the layout flow at commit
+c203079, which placed slices of 262.2 x 132.3 um, and they change with the
+slice outline. The die is then about 560 x 320 um, an aspect ratio of 1.75, short of
+the 2:1 target, because the top's own cells take twice the planned area. The
+spine height is also to be checked against the global-route congestion map at
+the spine's centre.
 
 Layers
 ------
@@ -345,7 +390,7 @@ the levels, because their drops add. A slice fed on its pins uses about 0.2%,
 so it gets 0.6% (3.8 mV) and the top 2.4% (15.1 mV). The drop is computed with
 5 mW per 256x128 macro, 2 mW per 256x32 and 3 mW per 256x64, which gives
 8 x 5 + 4 x 2 = 48 mW of macros per slice and 198 mW in all. A slice's macro
-row covers 262 x 84 um, so it draws about 2.2 W/mm\ :sup:`2` (estimate), and
+row covers about 262 x 84 um, so it draws about 2.2 W/mm\ :sup:`2` (estimate), and
 the M8 and M9 pitch over the macro rows is set from the slice's measured
 current.
 
@@ -381,13 +426,11 @@ Budgets
    "NoC ports", "320 ps input and output delay", "from the mean clock arrival. 714 - 320 - 25 = 369 ps remain between the pin and the port register, 338 ps underated, for about 150 um of M7 and buffers."
    "APB", "2.2 ns input and output delay", "5,000 - 2,200 - 25 = 2,775 ps remain inside"
    "``fault``", "350 ps output delay", "339 ps from the fault register at the east end of the spine to its pin"
-   "size", "65,000 instances per slice, 36,000 of the top's own", "estimates. The sign-off limits allow twice these."
+   "slice ports", "400 ps input and output delay in ``func``, 5.6 ns in ``shift``", "Every slice port is registered on both sides, so the top's wire across the spine gets the larger share: 714 - 400 - 25 = 289 ps remain inside the slice, and 400 ps for the top's side."
+   "size", "slice 47,892 cells, top's own 70,295 cells", "synthesis at commit c203079, against estimates of 65,000 and 36,000 instances. The sign-off limits allow 130,000 and 72,000, so the top's own logic is near its limit once the layout adds buffers and taps."
+   "synthesis target", "90% of the period", "The spare time goes back into smaller cells. Synthesis at commit c203079 meets 714 ps with 87 ps to spare in the slice and 94 ps at the top, by its own estimate of the layout."
    "Vt", "SLVT at most 32% of instances", "LVT is the base, SLVT only from timing repair"
    "IR drop", "0.6% slice, 2.4% top", "see Power"
-
-Counting the logic of each stage gives worst derated stages of about 615 ps in the slice
-and 640 ps at the top, between the crossbar grant and the request muxes
-(estimates, before synthesis).
 
 Event capacity
 ~~~~~~~~~~~~~~
@@ -400,7 +443,8 @@ events a cycle, against one record a cycle out of the queue.
 
 The queue absorbs a burst as long as, in every window of *n* consecutive
 cycles, no more than 31 + *n* events are detected, starting from an empty
-queue. The log then holds 256 records until they are drained over APB. A drain
+queue. Each APB read of LOG_DATA holds the single-port log macros for one
+cycle, in which no record is written, and lowers that bound by one. The log then holds 256 records until they are drained over APB. A drain
 of one record (four data reads and a pop) takes about 140 core cycles
 (estimate), so the sustained capacity is about one event in 140 cycles, or
 about 10 million events a second. Injecting errors into 1% of a sustained run
@@ -428,42 +472,27 @@ pipeline to the slices. A minimum of 40 ``clk`` cycles (28.6 ns) leaves 12
 cycles for those. The reset rules at the ports are given in *Aegina-OCM
 interface*.
 
-Verification
-------------
+Rules settled by the protocol models
+------------------------------------
 
-Each level has a self-checking testbench. The top testbench and its
-SystemVerilog reference model are written from the interface document by
-someone other than the RTL's author, and drive only the ports. The runs are
-listed below. Results are recorded in runs/, and none are claimed here.
+Two Murphi models check the protocols, one of per-port response order across
+slices and one of a bank's pipeline cycle by cycle. Their coverage and runs are
+described in *Aegina-OCM verification plan*. Writing them fixed the rules
+below, which the RTL follows.
 
 .. csv-table::
-   :header: "Run", "Checks"
-   :widths: 30, 70
+   :header: "Rule", "Reason"
+   :widths: 50, 50
 
-   "``ocm_top_tb`` workload", "sustained uniform traffic on four ports, ``FIGURE accesses_per_kcycle`` (at least 2,400), activity for power"
-   "``ocm_top_tb`` latency", "uncontended reads, ``FIGURE idle_read_latency`` (at most 12)"
-   "``ocm_top_tb`` inject", "single and double errors written through the ports, correction, write-back, ordered log, error flag, fault line"
-   "``ocm_top_tb`` overflow", "event queue and log filled, lost count, fault line"
-   "``ocm_top_tb`` selftest", "self-test of all 28 checkers, one with no traffic, one against a real double error"
-   "``ocm_top_tb`` scrub", "a stored single error found by the scrubber and written back"
-   "``ocm_top_tb`` addr_error", "out-of-range requests answered in order with no access"
-   "``ocm_top_tb`` backpressure", "``rsp_ready`` held low on one port for long stretches"
-   "``ocm_top_tb`` reset_core, reset_apb, reset_both", "each reset alone and both at their minimum lengths, in mid-traffic and in each cycle of an APB transfer"
-   "``ocm_top_tb`` collide", "requests of two ports meeting on one word, writes against pending write-backs"
-   "``ocm_slice_tb`` latency, workload", "slice latency (at most 6) and throughput at the slice port"
-   "``ocm_slice_tb`` errors, writeback_race, scrub", "correction and write-back, the cancel window cycle by cycle, scrub priority"
-   "``ocm_slice_tb`` credits, selftest, addr_error, reset", "output queue full under withheld credits, self-test rule, address errors, reset and re-initialization"
+   "An order queue entry is written when the port accepts the request and released when the response moves from the slice's response buffer into the port output register. The buffer entry and its ``rsp_credit`` are freed at the same moment.", "One point of release keeps the order queue and the credits consistent."
+   "A port takes only the head entry of a slice's response buffer, and only when that entry is its own.", "This keeps the buffer a FIFO. The cost is back-pressure between ports on one slice, which the order model shows is not a deadlock."
+   "The output queue holds at least as many entries as there are input slots.", "With fewer, an issue rule that counts the requests in the slots deadlocks with full slots."
+   "A read issued in cycle *r* writes back in *r* + 5. A write issued in cycle *c* is stored at the end of *c*, and a read in *c* + 1 sees it. There is no bypass.", "This fixes the cancel window and the stall bound."
+   "The cancel compare covers the read, syndrome, corrected and output registers (*t* + 2 to *t* + 5), including a write issued in the cycle in which the write-back register loads.", "A write in that cycle would otherwise be overwritten by the write-back in the next."
+   "A request waits up to 5 cycles behind write-backs, and every later request of the slice waits with it.", "Each of the five reads issued before it can end in a write-back."
+   "Reset clears every stage, the write-back register and the waiting request, and returns the scrub pointer to row 0.", "A write-back from before a reset would otherwise wait through initialization and then overwrite the zero word."
+   "A faulty first corrector on a single-bit error gives a word with two errors, the comparator disagrees, nothing is written back and the response has ``rsp_error`` = 1.", "The write-back waits for the comparator, so a faulty copy cannot store a double error."
 
-Two Murphi models, run by ``make model``, check the protocols before and
-beside the RTL. The order model covers per-port response order across slices
-with request and response credits and arbitrary ``rsp_ready`` back-pressure.
-The bank model covers one bank's pipeline cycle by cycle with writes,
-write-back and its cancel rule, scrub and initialization. Both check data,
-order and deadlock at the smallest size at which requests collide.
-
-Project scripts check what the sign-off command does not: the placed design
-against the floorplan and scan targets, both decoder and corrector copies in
-every final netlist, scan shift through every chain, a four-state reset
-simulation, flat timing across the hierarchy, clock trunk layers and the
-reserved M6 bands, clock slew at every pin of the tree, skew and insertion
-delay, the Vt mix and the split IR budget.
+The verification of both levels, the reference models, the sign-off checks
+and the project's own check scripts are described in *Aegina-OCM verification
+plan*.

@@ -1,0 +1,265 @@
+Aegina-OCM verification plan
+============================
+
+Aegina-OCM is verified at two levels, the slice (``ocm_slice``) and the top
+(``ocm_top``), each by a self-checking testbench that drives only the ports
+and compares every response, event and register against a reference model in
+SystemVerilog. Two Murphi models check the ordering and pipeline rules that the
+benches cannot reach exhaustively. The sign-off command runs the benches on the
+RTL and on the netlists, scores them with mutants and coverage, and checks the
+layout. The project's own scripts check the floorplan and scan targets, the Vt
+mix and the duplicated decoders, and each of them is tested against planted
+faults.
+
+The specification of what the benches check is *Aegina-OCM interface*. Results
+of runs are recorded in runs/, and a figure given here names the run it came
+from.
+
+Testbenches
+-----------
+
+Both benches use plain-write models of the three SRAM macros (``tb/macros/``),
+with the kit's ports, because the kit's own model ORs each write into the old
+word. The runs of each bench are listed in its design description
+(``designs/ocm_slice.json`` and ``designs/ocm_top.json``), one ``+test=NAME``
+argument a run. The sign-off command runs every one of them, and a run passes
+when it prints ``BENCH PASS`` and ends without an error.
+
+Two figures are printed and collected by the sign-off command:
+
+.. csv-table::
+   :header: "Figure", "Meaning", "Limit"
+   :widths: 30, 50, 20
+
+   "``FIGURE idle_read_latency N``", "largest cycle count from a request at the port to its response, with no other traffic", "6 at the slice port, 12 at the top"
+   "``FIGURE accesses_per_kcycle N``", "responses per 1,000 cycles over a sustained run", "2,400 over the four NoC ports"
+
+The top's workload run also prints ``FIGURE workload_start_ns`` and
+``FIGURE workload_end_ns``, which bound the window of its activity for the
+power analysis.
+
+Slice bench
+~~~~~~~~~~~
+
+``tb/ocm_slice_tb.sv`` drives the slice ports as the top does, with request
+and response credits, and checks against ``tb/ocm_slice_model.sv``. It checks
+responses in issue order, every event at the event ports with its cycle, the
+credit pulses and ``init_done``. Errors are planted by writing words with bad
+check bits through the port.
+
+.. csv-table::
+   :header: "Run", "Checks"
+   :widths: 20, 80
+
+   "latency", "writes and reads with no other traffic in every bank, rows 0 and 255. Prints ``idle_read_latency``."
+   "workload", "4,000 random reads and writes over all banks, about one write in 50 with a single-bit error. Prints ``accesses_per_kcycle`` at the slice port."
+   "errors", "a single-bit error at every bit of the word, read twice in random order, correction, write-back and events"
+   "syndromes", "a single-bit error in every lane, at every position, in every bank"
+   "writeback_race", "a write to the row in each cycle from a corrected read to its write-back and one after, two reads of a row before its write-back lands, writes to neighbouring rows and banks, and the one-cycle wait of a request in a write-back cycle"
+   "scrub", "scrub reads of planted errors, interval spacing, priority against requests and write-backs"
+   "credits", "response credits withheld and returned at several rates, 18 requests outstanding at each stall"
+   "selftest", "every lane and syndrome bit at the slice input checker and the bank checkers, on clean and bad words"
+   "addr_error", "address-error requests answered in their place, with no bank access and no event"
+   "reset", "reset in mid-traffic, a request in the first cycle after ``init_done``, and a reset while a write-back is pending"
+
+The full run at commit c203079 (``signoff run signoff/ocm_slice.toml --only
+lock,design,bench``) passed all ten runs and gave ``idle_read_latency`` 6
+and ``accesses_per_kcycle`` 999.
+
+Top bench
+~~~~~~~~~
+
+``tb/ocm_top_tb.sv`` drives the four NoC ports and the APB port, and checks
+against ``tb/ocm_ref_model.sv``. It was written from the interface by someone
+other than the RTL's author. The model keeps every write that a read may still
+see, because the order across ports is free, and the expected state of the FCU
+and the registers. Every log record is read back over APB and compared.
+
+.. csv-table::
+   :header: "Run", "Checks"
+   :widths: 20, 80
+
+   "workload", "sustained uniform traffic on four ports with ``rsp_ready`` high. Prints ``accesses_per_kcycle`` and the activity window."
+   "latency", "uncontended reads and writes from every port. Prints ``idle_read_latency``."
+   "inject", "single errors at every bit position of every lane, double errors in data and check bits, a single error in lane 0 with a double in lane 2, each written through a port in bursts within the event capacity, then read. Correction, write-back, the ordered log, ``rsp_error`` and ``fault``."
+   "overflow", "four ports at once overrunning the 32-entry queue, spaced writes filling the log, LOST, FAULT and the log after a drain"
+   "selftest", "self-test of all 28 checkers, a checker armed with no traffic, a real double error at an armed bank and hop checker, a single error at an armed bank checker (corrected, not written back)"
+   "scrub", "planted errors found and written back by the scrubber, the reset interval, a long and a short interval, scrub disabled"
+   "addr_error", "out-of-range requests from every port, answered in order with no access"
+   "backpressure", "``rsp_ready`` held low on one port for long stretches"
+   "reset_core", "core reset in mid-traffic, STATUS during the reset, an APB access that waits for it, and a core reset in each ``pclk`` cycle of a read, a write and a log read"
+   "reset_apb", "APB reset alone at its minimum length, after odd and even numbers of accesses and in each ``pclk`` cycle of a transfer, the pending mark"
+   "reset_both", "both resets at their minimum lengths"
+   "collide", "two writes and a read and a write of one word in one cycle, writes against pending write-backs from the same and another port, two reads before the write-back lands, random traffic over a few words"
+
+The top bench's results are recorded in runs/, and none are claimed here.
+
+Protocol models
+---------------
+
+Two Murphi models in ``model/`` check the rules of *Aegina-OCM
+specification*, section Rules settled by the protocol models. ``make model``
+runs them outside CI through ``model/model.mk``. Each model is translated by
+``rumur`` (Debian package rumur), with 4 threads and stuck-state deadlock
+detection, compiled with ``cc -O2 -mcx16``, and run with a limit of 300 s. The
+outputs are in ``build/model/``. A run passes only when the verifier exits 0 and
+prints "No error found".
+
+.. csv-table::
+   :header: "Run", "Sizes", "States", "Rules fired", "Time", "Result"
+   :widths: 12, 40, 13, 13, 8, 14
+
+   "order", "2 ports, 2 slices, order queue 2, slots 2, output queue 2, response entries 1", "1,077,632", "6,042,084", "31 s", "no error"
+   "order_wide", "as order, response entries 2", "3,615,152", "22,580,012", "110 s", "no error"
+   "bank", "one bank, 2 rows, 6 stages", "1,416,486", "49,166,272", "110 s", "no error"
+
+These are from one ``make model`` run of the models of commit b1a7281 (exit 0,
+4 min 31 s in all). The bank run took up to 204 s on a machine shared with other
+4-thread jobs. If it passes the limit, its array upset input is the first to
+cut, because it triples every cycle's choices. A larger order run (3 slots, a
+3-entry output queue, 2 response entries) found no error in 445 s by hand and
+is left out of ``make model`` by the time limit.
+
+Order model
+~~~~~~~~~~~
+
+``model/order.m`` has two ports and two slices, every link, credit and
+``rsp_ready`` step as a separate transition. Each port has its head-of-line
+request, its order queue and its output register. Each slice has its
+round-robin arbiter, request credits, input slots, in-order issue, one FIFO for
+responses in flight and queued, response credits and the top's response
+buffer.
+
+It checks that a response reaching the NoC is the oldest owed to its port and
+that no request is answered twice. It checks that every order queue entry
+matches a request of that port somewhere in that slice's path, that credits are
+conserved and within their sizes, and that no item arrives without a free
+place. For deadlock, a free transition stops new requests, and any state that
+then has no transition left and is not empty is an error.
+
+Two ports and two slices are the smallest size at which two ports meet in one
+arbiter and one port waits on a slice whose buffer head belongs to the other.
+The argument for any size is that the oldest granted request is at the head of
+its port's order queue and of every queue of its slice, so it can always
+finish. The depths matter only through output queue at least equal to slots.
+The model leaves out data, reads against writes, address errors (they take a
+slot and answer like any request), reset and initialization, cycle latency and
+throughput, the skid buffers, and more than 2 ports or 2 slices.
+
+Bank model
+~~~~~~~~~~
+
+``model/bank.m`` is one bank, cycle by cycle, with the read, syndrome,
+corrected, output and write-back registers, one waiting request, the scrub
+pointer and the initializer. Every cycle it chooses freely a request (a read,
+or a write of a clean, one-bit or two-bit error word), scrub due, one array
+upset, a fault in either decoder or corrector copy, and reset. Data is reduced
+to a mark per row of whether a copy in flight is older than the last write.
+
+It checks that every read finds the last written value, that a write-back
+never carries a stale word or stores an error, that every agreed corrected read
+writes back or was cancelled, that nothing reaches the bank during
+initialization, that a request waits at most 5 cycles, and that every row holds
+its last write once initialization ends.
+
+It leaves out the self-test, response data, ``rsp_error`` and the event record,
+the order of writes against reads in the responses, the other banks and the
+issue order across them, and the scrub interval counter, whose firing is a free
+input.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each model was also run with one rule changed, in a copy outside ``model/``,
+to show that it fails for the right reason. The changed copies are not kept.
+
+.. csv-table::
+   :header: "Change", "Failure", "Test"
+   :widths: 30, 40, 30
+
+   "request wait limit 4, or 1", "five (or two) corrected reads in a row make a later read wait 5 cycles", "``tests/cases/bank_writeback_stall.txt``"
+   "cancel rule removed", "a scrub write-back overwrites a newer write", "``tests/cases/bank_writeback_cancel.txt``"
+   "write-back without the comparator", "a faulty first corrector stores two errors", "``ocm_top_tb`` selftest and inject, single error at an armed bank checker"
+   "output queue of 1 with 2 slots", "deadlock with both slots full", "sizing rule, no test"
+   "a port that ignores its order queue", "a port takes a response from the wrong slice", "order model itself"
+
+The two files in ``tests/cases/`` state the cycle-by-cycle cases. The slice
+bench checks the single write-back stall and the cancel window of request
+reads, but it does not replay the five-deep stall or the scrub cancel case.
+
+Mutants and coverage
+--------------------
+
+Mutants and coverage are sign-off checks. Mutants run from the first landing
+whose bench passes, and coverage from RTL freeze. A surviving mutant leads to a
+better test or to a row in *Aegina-OCM design review*.
+
+A mutant run of the slice bench at commit 7da6d24 caught 27 of 30 mutants
+(90%, at least 85 required) and 19 of 20 control mutants (95%, at least 70).
+The survivors are:
+
+.. csv-table::
+   :header: "Mutant", "Meaning"
+   :widths: 50, 50
+
+   "self-test injection of the slice input checker, lane 3 bit 6, stuck at 0", "the expected difference comes from the same wire, so the test passes (design review L1)"
+   "bit 4 of bank 3's write-back row inverted", "the write-back goes to another row, and no later read of that row is checked"
+   "the scrubber's idle condition stuck at 1 for bank 1", "a scrub read in a write-back cycle is not seen at the ports"
+   "bank 2's corrected-word compare stuck at agree", "cannot be shown from the ports (design review L3)"
+
+The second survivor is a gap in the bench, not in the design. A read of the
+neighbouring rows after each write-back would catch it. Coverage has not been
+run.
+
+Project check scripts
+---------------------
+
+``scripts/checks.mk`` holds the checks that the sign-off command does not make
+on a placed level. ``make checks`` runs them on every level with a placed
+database, and CI runs it after placement. Each line of output starts with
+``PASS``, ``FAIL`` or ``INFO`` and the name of the check. A failed check passes
+the target only when its name is listed in ``signoff/pending`` as
+``LEVEL.CHECK``.
+
+.. csv-table::
+   :header: "Script", "Checks"
+   :widths: 25, 75
+
+   "``check_floorplan.tcl``", "outline aspect (slice 2:1 within 2%, top within 10%), slice utilization (62% within 1.5 points), macro orientation (R0, MX, MY, R180 only), 1 um keep-out around macros, pin sides, the slice's macro row in bank order, the reserved M6 bands and supply straps clear of them, routing layers (M6 slice, M7 top), the top's margins and channel beside the slices (at most 12 um), scan flops, every chain traced from input to output on one clock, at most 1,500 flops a chain, every scan flop on a chain, and no chain ending on a synchronizer's first stage"
+   "``check_vt.tcl``", "SLVT at most 32% of the level's instances, physical-only cells left out"
+   "``check_copies.py``", "both decoder copies and both corrector copies present in every checker of the synthesized and placed netlists, each at least half the size of its twin, and the number of hop and bank checkers"
+
+``make check-faults`` shows that each check catches its own fault. It plants
+the faults below and fails unless each check fails, naming the planted reason.
+
+.. csv-table::
+   :header: "Fault", "Planted in", "Check that must fail"
+   :widths: 20, 45, 35
+
+   "``macro_r90``", "a copy of the placed slice, one macro at R90", "``macro_orient``"
+   "``m6_band``", "a copy of the placed slice, one band's blockage removed", "``m6_bands``"
+   "``pin_side``", "a copy of the placed slice, one pin moved to the south edge", "``pin_sides``"
+   "``scan_break``", "a copy of the placed slice, one chain opened", "``scan_chains``"
+   "``slvt_heavy``", "``tests/cases/checks_vt_slvt_heavy.def``", "``vt_mix``"
+   "``copies_folded``", "``tests/cases/checks_copies_folded.v``, one decoder folded into its twin", "``copies``"
+
+The floorplan faults are planted by ``tests/cases/checks_floorplan_faults.tcl``
+into ``build/checks/``.
+
+Not yet run
+-----------
+
+The following are required and have not been run. Each fails the sign-off
+until it has.
+
+* gate-level simulation of the benches on the synthesized and routed netlists
+* coverage
+* mutants of the top bench recorded at a commit
+* a scan shift simulation through every chain (no script yet)
+* a short four-state simulation in which no control output is unknown after
+  reset (no script yet)
+* flat timing across the hierarchy (no script yet)
+* the scripts for clock trunk layers on the routed layout, clock-pin slew at
+  every corner and mode, skew and insertion delay, and the split IR budget
+  (none written yet)
+* a full sign-off run of either level
