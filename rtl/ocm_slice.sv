@@ -46,7 +46,7 @@ module ocm_slice
   logic                              init_active;
   logic [ROW_BITS-1:0]               init_row;
 
-  logic                              in_valid;
+  logic                              in_fresh;
   logic                              in_write;
   logic                              in_error;
   logic [1:0]                        in_port;
@@ -157,7 +157,7 @@ module ocm_slice
     .req_index  (req_index),
     .req_data   (req_data),
     .pop        (issue),
-    .in_valid   (in_valid),
+    .in_fresh   (in_fresh),
     .in_write   (in_write),
     .in_error   (in_error),
     .in_port    (in_port),
@@ -172,10 +172,11 @@ module ocm_slice
   );
 
   // slice input checker, checker 0
+  // a request held in the input register is checked once, in the cycle it arrives
   ocm_hop_checker u_input_checker (
     .clk          (clk),
     .rst_n        (reset_n),
-    .check_valid  (in_valid & in_write & ~in_error),
+    .check_valid  (in_fresh & in_write & ~in_error),
     .word         (in_data),
     .word_address ({in_index[ROW_BITS-1:0], in_index[INDEX_BITS-1 -: BANK_BITS], 2'b00}),
     .port         (in_port),

@@ -11,7 +11,7 @@ module ocm_slice_input
   input  logic [INDEX_BITS-1:0] req_index,
   input  logic [WORD_BITS-1:0]  req_data,
   input  logic                  pop,
-  output logic                  in_valid,
+  output logic                  in_fresh,
   output logic                  in_write,
   output logic                  in_error,
   output logic [1:0]            in_port,
@@ -30,6 +30,7 @@ module ocm_slice_input
   localparam int CONTROL_BITS = 4 + INDEX_BITS;
   localparam int PAYLOAD_BITS = CONTROL_BITS + WORD_BITS;
 
+  logic                    in_valid;
   logic                    in_clk;
   logic [PAYLOAD_BITS-1:0] in_payload;
   logic [CONTROL_BITS-1:0] oldest_control;
@@ -52,8 +53,10 @@ module ocm_slice_input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
+      in_fresh <= 1'b0;
     end else begin
       in_valid <= req_valid | (in_valid & ~push & (waiting | ~pop));
+      in_fresh <= req_valid;
     end
   end
 
