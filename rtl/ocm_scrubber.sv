@@ -10,20 +10,28 @@ module ocm_scrubber
   output logic [ROW_BITS-1:0] row
 );
 
-  logic [15:0] remaining;
+  logic [15:0] elapsed;
+  logic [15:0] elapsed_next;
+  logic        due;
 
-  // counts down from the interval, so that the issue path sees only a zero test
-  assign go = enable & (remaining == '0) & idle;
+  // cycles since the last scrub read, held at the top of its range
+  assign elapsed_next = go ? 16'd1 : ((elapsed == '1) ? elapsed : elapsed + 16'd1);
+
+  // the interval is compared every cycle, so a new value takes effect at once;
+  // the registered flag keeps the issue path to a single gate
+  assign go = enable & due & idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      remaining <= '0;
+      elapsed <= '1;
+      due <= 1'b1;
       row <= '0;
-    end else if (go) begin
-      remaining <= (interval == '0) ? '0 : interval - 16'd1;
-      row <= row + 1'b1;
-    end else if (remaining != '0) begin
-      remaining <= remaining - 16'd1;
+    end else begin
+      elapsed <= elapsed_next;
+      due <= elapsed_next >= interval;
+      if (go) begin
+        row <= row + 1'b1;
+      end
     end
   end
 
