@@ -82,6 +82,8 @@
   "model": "tb/ocm_ref_model.sv",
   "macros": [
     "ocm_slice",
+    "fakeram_256x128",
+    "fakeram7_256x32",
     "fakeram_256x64"
   ],
   "platform": "asap7",
