@@ -21,3 +21,7 @@ ROUTE_HOOK = tools/route_hook.tcl
 
 # the project's own checks on a layout database
 CHECK_RUN = $(PNR)
+
+# gate-level scan shift and four-state reset runs: $(call NAME,file list,bench)
+SCAN_SIM = $(SIM) -nospecify --threads $(THREADS) --seed 1 -f $(1) --top $(2)
+RESET_SIM = $(SIM) --threads $(THREADS) --seed 1 -f $(1) --top $(2)
