@@ -84,5 +84,146 @@ check-faults:
 	  CHECK_DB=tests/cases/checks_vt_slvt_heavy.def CHECK_LEFS="$(CHECK_LEFS_CELLS)" $(CHECK_RUN) scripts/check_vt.tcl,vt_mix) \
 	$(call expect_failure,copies_folded,\
 	  $(PYTHON) scripts/check_copies.py tests/cases/checks_copies_folded.v,copies) \
+	$(routed_faults) \
 	if [ -n "$$failed" ]; then echo "FAIL check-faults:$$failed"; exit 1; fi; \
 	echo "PASS check-faults: every planted fault was caught"
+
+# routed layouts
+# clock trunks and reserved M6 tracks, clock slew at every corner and mode,
+# skew and insertion delay, the IR budget of each level, scan shift through
+# every chain and unknown outputs after reset; a level that is not routed yet
+# fails
+CLOCK_LEVELS ?= ocm_slice ocm_top
+CLOCK_CORNERS := SS TT FF
+CLOCK_MODES := func shift
+routed_database = $(or $(ROUTED_DB_$(1)),$(lastword $(wildcard $(addprefix $(BUILD)/$(1)/layout/,$(addsuffix .$(CHECK_FORMAT),route final)))))
+CLOCK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_WORK=$(CHECK_OUT)/parasitics
+CHECK_VIEWS_ocm_top := $(BUILD)/ocm_slice/layout/abstract/ocm_slice_CORNER.lib
+SLICES := u_slice0 u_slice1 u_slice2 u_slice3
+
+define routed_check
+	if [ -z "$(call routed_database,$(1))" ]; then \
+	  echo "FAIL routed        $(1) has no routed database"; failed="$$failed $(1)"; \
+	else $(call run_check,$(1),$(2),$(3)) fi;
+endef
+
+define finish
+	if [ -n "$$failed" ]; then echo "FAIL $(1):$$failed"; exit 1; fi; echo "PASS $(1) on $(CLOCK_LEVELS)"
+endef
+
+.PHONY: clock-routing clock-slew clock-tree ir-split scan-shift reset-x
+
+clock-routing:
+	@mkdir -p $(CHECK_OUT)
+	@failed=""; \
+	$(foreach level,$(CLOCK_LEVELS),$(call routed_check,$(level),$(CHECK_OUT)/$(level)_clock_routing.log,\
+	  CHECK_DB=$(call routed_database,$(level)) CHECK_LEFS="$(CHECK_LEFS_$(level))" $(CHECK_RUN) scripts/check_clock_routing.tcl)) \
+	$(call finish,clock-routing)
+
+# one session for each corner and mode
+clock-slew:
+	@mkdir -p $(CHECK_OUT)
+	@failed=""; \
+	$(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),\
+	  $(call routed_check,$(level),$(CHECK_OUT)/$(level)_clock_slew_$(corner)_$(mode).log,\
+	    CHECK_DB=$(call routed_database,$(level)) CHECK_LEFS="$(CHECK_LEFS_$(level))" CHECK_CORNER=$(corner) \
+	    CHECK_MODE=$(mode) CHECK_VIEWS="$(CHECK_VIEWS_$(level))" $(CLOCK_ENV) $(CHECK_RUN) scripts/check_clock_slew.tcl)))) \
+	$(call finish,clock-slew)
+
+# the slice from its own database, the top flat with the slices' netlists
+# and parasitics once both are final
+TREE_ocm_slice = CHECK_DB=$(call routed_database,ocm_slice) CHECK_LEFS="$(CHECK_LEFS_ocm_slice)"
+TREE_ocm_top = CHECK_FLAT=ocm_top \
+  CHECK_NETLISTS="$(BUILD)/ocm_top/layout/final.v $(BUILD)/ocm_slice/layout/final.v" \
+  CHECK_SPEFS="- $(BUILD)/ocm_top/layout/final.spef $(foreach slice,$(SLICES),$(slice) $(BUILD)/ocm_slice/layout/final.spef)"
+
+clock-tree:
+	@mkdir -p $(CHECK_OUT)
+	@failed=""; \
+	$(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(CLOCK_CORNERS),\
+	  $(call routed_check,$(level),$(CHECK_OUT)/$(level)_clock_tree_$(corner).log,\
+	    $(TREE_$(level)) CHECK_CORNER=$(corner) $(CLOCK_ENV) $(CHECK_RUN) scripts/check_clock_tree.tcl))) \
+	$(call finish,clock-tree)
+
+# reads the sign-off reports, so it runs after the sign-off command
+IR_REPORTS ?= $(BUILD)/signoff
+ir-split:
+	@$(PYTHON) scripts/check_ir_split.py $(IR_REPORTS)
+
+# simulations
+SCAN_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_NETLISTS_ocm_slice ?= $(BUILD)/ocm_slice/layout/final.v
+SCAN_NETLISTS_ocm_top ?= $(BUILD)/ocm_top/layout/final.v $(BUILD)/ocm_slice/layout/final.v
+SIM_MACROS := tb/macros/fakeram_256x128.sv tb/macros/fakeram7_256x32.sv tb/macros/fakeram_256x64.sv
+
+# scan_shift level folder netlists
+define scan_shift
+	( mkdir -p $(2) && \
+	  $(PYTHON) scripts/scan_netlist.py --models $(SCAN_MODELS) --out $(2) --top $(1) $(3) && \
+	  { echo +incdir+$(2); ls $(SCAN_MODELS)/asap7sc7p5t_*_RVT_*.v; \
+	    printf '%s\n' $(2)/cells.v $(SIM_MACROS) $(3) tests/scan_shift_tb.sv; } > $(2)/files.f && \
+	  $(call SCAN_SIM,$(2)/files.f,scan_shift_tb) )
+endef
+
+scan-shift:
+	@mkdir -p $(CHECK_OUT)
+	@failed=""; \
+	$(foreach level,$(CLOCK_LEVELS),$(call run_check,$(level),$(CHECK_OUT)/$(level)_scan_shift.log,\
+	  $(call scan_shift,$(level),$(CHECK_OUT)/scan_$(level),$(SCAN_NETLISTS_$(level))))) \
+	$(call finish,scan-shift)
+
+# reset_x level folder rtl
+define reset_x
+	( mkdir -p $(2) && \
+	  printf '%s\n' $(3) tb/macros/ICGx1_ASAP7_75t_R.sv $(SIM_MACROS) tests/reset_x_$(subst ocm_,,$(1))_tb.sv > $(2)/files.f && \
+	  $(call RESET_SIM,$(2)/files.f,reset_x_$(subst ocm_,,$(1))_tb) )
+endef
+rtl_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+reset-x:
+	@mkdir -p $(CHECK_OUT)
+	@failed=""; \
+	$(foreach level,ocm_slice ocm_top,$(call run_check,$(level),$(CHECK_OUT)/$(level)_reset_x.log,\
+	  $(call reset_x,$(level),$(CHECK_OUT)/reset_$(level),$(call rtl_files,$(level))))) \
+	$(call finish,reset-x)
+
+signoff: clock-routing clock-slew clock-tree scan-shift reset-x
+
+# planted faults of the routed checks, on scratch copies of the slice
+ROUTED_FAULT_SOURCE = $(call routed_database,ocm_slice)
+FAULT_SPEF := $(CHECK_OUT)/fault_parasitics/ocm_slice_SS_func.spef
+FAULT_ENV = CHECK_LEFS="$(CHECK_LEFS_ocm_slice)" PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CORNER=SS CHECK_MODE=func
+
+define layout_fault
+	FAULT=$(1) CHECK_DB=$(ROUTED_FAULT_SOURCE) CHECK_LEFS="$(CHECK_LEFS_ocm_slice)" \
+	  FAULT_DB=$(CHECK_OUT)/fault_$(1).$(CHECK_FORMAT) $(CHECK_RUN) tests/cases/clock_faults.tcl \
+	  > $(CHECK_OUT)/plant_$(1).log 2>&1 || { echo "FAIL fault $(1): not planted"; failed="$$failed $(1)"; }; \
+	$(call expect_failure,$(1),\
+	  CHECK_DB=$(CHECK_OUT)/fault_$(1).$(CHECK_FORMAT) CHECK_LEFS="$(CHECK_LEFS_ocm_slice)" \
+	  $(CHECK_RUN) scripts/check_clock_routing.tcl,$(2))
+endef
+
+define spef_fault
+	$(PYTHON) tests/cases/spef_fault.py $(FAULT_SPEF) $(CHECK_OUT)/fault_$(1).spef $(2) \
+	  > $(CHECK_OUT)/plant_$(1).log 2>&1 || { echo "FAIL fault $(1): not planted"; failed="$$failed $(1)"; }; \
+	$(call expect_failure,$(1),\
+	  CHECK_DB=$(ROUTED_FAULT_SOURCE) CHECK_SPEF=$(CHECK_OUT)/fault_$(1).spef $(FAULT_ENV) $(CHECK_RUN) $(3),$(4))
+endef
+
+define routed_faults
+	$(call layout_fault,trunk_m3,trunk_layers .*worst net fault_trunk) \
+	$(call layout_fault,m6_wire,m6_tracks) \
+	CHECK_DB=$(ROUTED_FAULT_SOURCE) $(FAULT_ENV) CHECK_WORK=$(CHECK_OUT)/fault_parasitics \
+	  $(CHECK_RUN) scripts/check_clock_slew.tcl > $(CHECK_OUT)/plant_parasitics.log 2>&1; \
+	$(call spef_fault,heavy_leaf,'clknet_leaf_*' 40 1,scripts/check_clock_slew.tcl,clock_slew) \
+	$(call spef_fault,slow_leaf,'clknet_leaf_*' 1 200,scripts/check_clock_tree.tcl,skew_clk) \
+	$(call expect_failure,ir_over,$(PYTHON) scripts/check_ir_split.py tests/cases/ir_split_over,ir_split) \
+	$(call expect_failure,ir_missing,$(PYTHON) scripts/check_ir_split.py tests/cases/ir_split_missing,ir_split) \
+	mkdir -p $(CHECK_OUT)/fault_scan && \
+	  sed "0,/\.SE([^)]*)/s//.SE(1'b0)/" $(firstword $(SCAN_NETLISTS_ocm_slice)) > $(CHECK_OUT)/fault_scan/ocm_slice.v; \
+	$(call expect_failure,scan_enable,\
+	  $(call scan_shift,ocm_slice,$(CHECK_OUT)/fault_scan/sim,$(CHECK_OUT)/fault_scan/ocm_slice.v),scan_shift) \
+	mkdir -p $(CHECK_OUT)/fault_reset && sed '/rsp_port <= .0;/d' rtl/ocm_slice.sv > $(CHECK_OUT)/fault_reset/ocm_slice.sv; \
+	$(call expect_failure,reset_port,\
+	  $(call reset_x,ocm_slice,$(CHECK_OUT)/fault_reset/sim,$(subst rtl/ocm_slice.sv,$(CHECK_OUT)/fault_reset/ocm_slice.sv,$(call rtl_files,ocm_slice))),reset_x)
+endef
