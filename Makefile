@@ -1,5 +1,6 @@
 include flow/flow.mk
 include flow/synth.mk
+include flow/lec.mk
 include model/model.mk
 include scripts/checks.mk
 
@@ -25,7 +26,7 @@ early: $(foreach level,$(LEVELS_ALL),$(BUILD)/$(level)/layout/place.def)
 	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/layout/place.def --out $(SIGNOFF_OUT)/$$level.early || exit 1; \
 	done
 
-ci: bench all early checks check-faults
+ci: bench all early checks check-faults lec-layout
 
 clean:
 	rm -rf $(BUILD)/*
