@@ -164,6 +164,7 @@ package ocm_slice_model;
     word_t      memory [BANKS][ROWS];
     writeback_t pending [$];
     bit         bank_armed [BANKS];
+    bit         written_back [BANKS][ROWS];
     bit         input_armed;
     int         writebacks;
     int         cancels;
@@ -176,6 +177,7 @@ package ocm_slice_model;
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int row = 0; row < ROWS; row++) begin
           memory[bank][row] = '0;
+          written_back[bank][row] = 1'b0;
         end
         bank_armed[bank] = 1'b0;
       end
@@ -188,6 +190,7 @@ package ocm_slice_model;
       while (pending.size() > 0 && pending[0].landing < limit) begin
         if (!pending[0].cancelled) begin
           memory[pending[0].bank][pending[0].row] = pending[0].data;
+          written_back[pending[0].bank][pending[0].row] = 1'b1;
           writebacks++;
         end
         void'(pending.pop_front());

@@ -16,6 +16,13 @@ module ocm_slice_tb;
   localparam int STALL_OUTSTANDING = OUT_QUEUE + REQ_SLOTS;
   localparam longint WATCHDOG_CYCLES = 40000;
   localparam int PRINTED_ERRORS = 40;
+  localparam int ANSWERS_KEPT = 64;
+
+  // issue cycles of the bank model's five-deep stall case, from the first read
+  localparam int STALL_ISSUE [8] = '{0, 1, 2, 3, 4, 10, 11, 12};
+
+  localparam int SCRUB_BANK [5] = '{1, 1, 0, 2, 3};
+  localparam int SCRUB_INTERVAL [5] = '{181, 330, 97, 258, 140};
 
   typedef enum int {IN_RESET, INITIALIZING, READY} phase_t;
 
@@ -28,6 +35,7 @@ module ocm_slice_tb;
     word_t  data;
     int     gap;
     longint arrival;
+    longint issue;
     int     number;
   } request_t;
 
@@ -118,7 +126,11 @@ module ocm_slice_tb;
 
   request_t      send_queue [$];
   request_t      outstanding [$];
+  request_t      answered [$];
+  longint        issue_cycles [$];
   expected_t     expected_events [$];
+  expected_t     early_events [$];
+  int            source_events [SLICE_CHECKERS];
   int            request_credits;
   int            buffer_count;
   int            drain_period;
@@ -173,6 +185,7 @@ module ocm_slice_tb;
     request.data = write ? data : junk_word();
     request.gap = gap;
     request.arrival = -1;
+    request.issue = -1;
     request.number = 0;
     return request;
   endfunction
@@ -181,6 +194,8 @@ module ocm_slice_tb;
     send_queue.delete();
     outstanding.delete();
     expected_events.delete();
+    early_events.delete();
+    issue_cycles.delete();
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_arm_cycle[bank] = 0;
     end
@@ -224,6 +239,21 @@ module ocm_slice_tb;
     expected_events.push_back(entry);
   endfunction
 
+  // with responses held back, a bank event can come before the response that predicts it
+  function automatic void expect_bank_event(int source, event_t info, longint due);
+    foreach (early_events[i]) begin
+      if (early_events[i].source == source && early_events[i].due == due) begin
+        if (early_events[i].info !== info) begin
+          fail($sformatf("event on checker %0d\n  seen     %s\n  expected %s", source,
+                         describe(early_events[i].info), describe(info)));
+        end
+        early_events.delete(i);
+        return;
+      end
+    end
+    expect_event(source, info, due);
+  endfunction
+
   function automatic void check_response(longint now);
     request_t request;
     longint issue;
@@ -235,7 +265,13 @@ module ocm_slice_tb;
       return;
     end
     request = outstanding.pop_front();
-    issue = now - RESPONSE_DELAY;
+    // the credit pulse of a freed slot follows its issue by one cycle
+    if (issue_cycles.size() == 0) begin
+      fail($sformatf("request %0d: response before the credit of its issue", request.number));
+      issue = now - RESPONSE_DELAY;
+    end else begin
+      issue = issue_cycles.pop_front();
+    end
     latency = int'(now - request.arrival);
     responses_since_reset++;
     if (responses_since_reset > RSP_ENTRIES + credit_through[2]) begin
@@ -250,6 +286,10 @@ module ocm_slice_tb;
 
     if (timed) begin
       longint expected_issue;
+      if (now != issue + RESPONSE_DELAY) begin
+        fail($sformatf("request %0d: response in cycle %0d, %0d cycles after its issue", request.number, now,
+                       now - issue));
+      end
       expected_issue = predicted_issue(request, issue);
       if (issue != expected_issue) begin
         fail($sformatf("request %0d (%s bank %0d row %0d, at the port in cycle %0d): response in cycle %0d, expected %0d",
@@ -272,7 +312,7 @@ module ocm_slice_tb;
       expected_data = result.data;
       expected_error = result.error;
       if (result.has_event) begin
-        expect_event(1 + request.bank, result.info, timed ? issue + BANK_EVENT_DELAY : -1);
+        expect_bank_event(1 + request.bank, result.info, issue + BANK_EVENT_DELAY);
       end
       if (latency > max_read_latency) begin
         max_read_latency = latency;
@@ -291,6 +331,12 @@ module ocm_slice_tb;
       fail($sformatf("request %0d (%s bank %0d row %0d): data\n  seen     %072h\n  expected %072h",
                      request.number, request.error ? "address error" : request.write ? "write" : "read",
                      request.bank, request.row, rsp_data, expected_data));
+    end
+
+    request.issue = issue;
+    answered.push_back(request);
+    if (answered.size() > ANSWERS_KEPT) begin
+      void'(answered.pop_front());
     end
 
     response_count++;
@@ -337,12 +383,21 @@ module ocm_slice_tb;
   endfunction
 
   function automatic void check_events(longint now);
+    // an early event that no outstanding read can still claim
+    if (outstanding.size() == 0) begin
+      foreach (early_events[i]) begin
+        fail($sformatf("unexpected event on checker %0d in cycle %0d: %s", early_events[i].source,
+                       early_events[i].due, describe(early_events[i].info)));
+      end
+      early_events.delete();
+    end
     for (int source = 0; source < SLICE_CHECKERS; source++) begin
       if (evt_valid[source] === 1'b1) begin
         event_t seen;
         int match;
         seen = evt_info[source*EVT_BITS +: EVT_BITS];
         events_seen++;
+        source_events[source]++;
         match = -1;
         foreach (expected_events[i]) begin
           if (match < 0 && expected_events[i].source == source) begin
@@ -351,6 +406,12 @@ module ocm_slice_tb;
         end
         if (source > 0 && seen.scrub === 1'b1 && (scrub_events_allowed || now <= scrub_allowed_until)) begin
           check_scrub_event(source - 1, seen, now);
+        end else if (match < 0 && source > 0 && !timed) begin
+          expected_t early;
+          early.source = source;
+          early.info = seen;
+          early.due = now;
+          early_events.push_back(early);
         end else if (match < 0) begin
           fail($sformatf("unexpected event on checker %0d: %s", source, describe(seen)));
         end else begin
@@ -471,6 +532,7 @@ module ocm_slice_tb;
         fail($sformatf("init_done %b after initialization", init_done));
       end
       if (req_credit === 1'b1) begin
+        issue_cycles.push_back(now - 1);
         request_credits++;
         if (request_credits > REQ_SLOTS) begin
           fail($sformatf("req_credit pulse beyond %0d request credits", REQ_SLOTS));
@@ -819,6 +881,137 @@ module ocm_slice_tb;
     send(make(1'b0, 1, 180, '0, 6));
     wait_idle();
     read_and_wait(1, 180);
+    check_written_back();
+
+    // protocol model cases, on every bank
+    for (int bank = 0; bank < BANKS; bank++) begin
+      replay_writeback_stall(bank);
+      for (int write_cycle = 2; write_cycle <= 5; write_cycle++) begin
+        replay_writeback_cancel(bank, 200 + 4 * bank + write_cycle - 2, write_cycle);
+      end
+    end
+  endtask
+
+  function automatic void check_issue_offset(string name, int index, longint expected);
+    longint offset;
+    if (index >= answered.size()) begin
+      fail($sformatf("%s: %0d responses, request %0d missing", name, answered.size(), index));
+      return;
+    end
+    offset = answered[index].issue - answered[0].issue;
+    if (offset != expected) begin
+      fail($sformatf("%s: request %0d issued in cycle %0d of the case, expected %0d", name, index, offset,
+                     expected));
+    end
+  endfunction
+
+  // five corrected reads in a row hold the next read of their bank for five write-backs, and every later request with it
+  task automatic replay_writeback_stall(int bank);
+    int first_row;
+    first_row = 120 + 8 * bank;
+    for (int row = 0; row < 5; row++) begin
+      send(make(1'b1, bank, first_row + row, flip(random_word(), 57 * row + 11 * bank)));
+    end
+    send(make(1'b1, bank, first_row + 5, random_word()));
+    wait_idle();
+    answered.delete();
+    for (int row = 0; row < 6; row++) begin
+      send(make(1'b0, bank, first_row + row));
+    end
+    send(make(1'b0, (bank + 1) % BANKS, first_row));
+    send(make(1'b1, bank, first_row + 6, random_word()));
+    wait_idle();
+    for (int index = 0; index < 8; index++) begin
+      check_issue_offset($sformatf("write-back stall on bank %0d", bank), index, STALL_ISSUE[index]);
+    end
+  endtask
+
+  // write A with a one-bit error in cycle 0, read it in 1, write it clean in cycle 2 to 5, read it in 7
+  task automatic replay_writeback_cancel(int bank, int row, int write_cycle);
+    string name;
+    int cancels_before;
+    name = $sformatf("write-back cancel on bank %0d with the write in cycle %0d", bank, write_cycle);
+    answered.delete();
+    cancels_before = model.cancels;
+    send(make(1'b1, bank, row, flip(random_word(), 40 * write_cycle + bank)));
+    send(make(1'b0, bank, row));
+    send(make(1'b1, bank, row, random_word(), write_cycle - 1));
+    send(make(1'b0, bank, row, '0, 7 - write_cycle));
+    wait_idle();
+    check_issue_offset(name, 1, 1);
+    check_issue_offset(name, 2, write_cycle);
+    check_issue_offset(name, 3, 7);
+    if (model.cancels != cancels_before + 1) begin
+      fail($sformatf("%s: the write did not fall in the cancel window", name));
+    end
+  endtask
+
+  // requests keep bank 1 busy until the scrub form of the cancel case starts, so that the bank's first scrub read
+  // since reset (row 0) takes the first idle cycle
+  task automatic replay_scrub_cancel();
+    string name;
+    int bank;
+    int interval;
+    int cancels_before;
+    longint stream_end;
+    longint scrub_issue;
+    name = "scrub write-back cancel";
+    bank = 1;
+    interval = 40;
+    answered.delete();
+    cancels_before = model.cancels;
+    send(make(1'b1, bank, 0, flip(random_word(), 3 * LANE_BITS + 30)));
+    for (int row = 1; row <= 24; row++) begin
+      send(make(1'b0, bank, row));
+    end
+    send(make(1'b1, bank, 0, random_word(), 3));
+    send(make(1'b0, bank, 0, '0, 4));
+    step(8);
+    set_scrub(1'b1, interval);
+    wait_idle();
+    set_scrub(1'b0, interval);
+    step(interval + BANK_EVENT_DELAY + 8);
+
+    stream_end = answered[24].issue;
+    scrub_issue = -1;
+    foreach (scrub_log[i]) begin
+      if (scrub_log[i].bank == bank && scrub_log[i].row == 0 && scrub_issue < 0) begin
+        scrub_issue = scrub_log[i].seen - BANK_EVENT_DELAY;
+      end
+    end
+    if (scrub_issue != stream_end + 1) begin
+      fail($sformatf("%s: scrub read of row 0 in cycle %0d, expected %0d", name, scrub_issue, stream_end + 1));
+    end
+    if (answered[25].issue != stream_end + 3 || answered[26].issue != stream_end + 7) begin
+      fail($sformatf("%s: write and read issued %0d and %0d cycles after the scrub read, expected 2 and 6", name,
+                     answered[25].issue - stream_end - 1, answered[26].issue - stream_end - 1));
+    end
+    if (model.cancels != cancels_before + 1) begin
+      fail($sformatf("%s: the write did not fall in the cancel window", name));
+    end
+  endtask
+
+  // a later read of every row that a write-back reached
+  task automatic check_written_back();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        if (model.written_back[bank][row]) begin
+          model.written_back[bank][row] = 1'b0;
+          send(make(1'b0, bank, row));
+        end
+      end
+    end
+    wait_idle();
+  endtask
+
+  // every row at the end of a run, so that a write-back or write that reached the wrong row shows
+  task automatic read_all_rows();
+    for (int row = 0; row < ROWS; row++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        send(make(1'b0, bank, row));
+      end
+    end
+    wait_idle();
   endtask
 
   task automatic test_syndromes();
@@ -943,6 +1136,10 @@ module ocm_slice_tb;
   task automatic test_scrub();
     int interval;
     longint start;
+    int first_event;
+    int rows_in_order;
+    int previous_row;
+    replay_scrub_cancel();
     interval = 3;
 
     plant(0, 20, 77);
@@ -992,9 +1189,10 @@ module ocm_slice_tb;
       fail("scrub did not find the error in bank 0 row 20");
     end
 
-    // interval bits, from self-test events of consecutive scrub reads
-    measure_scrub_interval(1, 181);
-    measure_scrub_interval(1, 330);
+    // interval bits, from self-test events of consecutive scrub reads, and the counter of every bank
+    for (int setting = 0; setting < 5; setting++) begin
+      measure_scrub_interval(SCRUB_BANK[setting], SCRUB_INTERVAL[setting]);
+    end
 
     // corrected reads of a bank that scrubs in every idle cycle, alone and back to back
     set_scrub(1'b0, 1);
@@ -1030,6 +1228,34 @@ module ocm_slice_tb;
     read_and_wait(1, 250);
     read_and_wait(2, 200);
     read_and_wait(3, 30);
+
+    // with every row of bank 1 bad, write-backs take every other bank cycle and the scrub reads must still
+    // go in row order, one event a row, so that a scrub read in a write-back cycle shows
+    for (int row = 0; row < ROWS; row++) begin
+      send(make(1'b1, 1, row, flip(random_word(), (37 * row) % WORD_BITS)));
+    end
+    wait_idle();
+    first_event = scrub_log.size();
+    set_scrub(1'b1, 1);
+    step(3 * ROWS);
+    set_scrub(1'b0, 1);
+    step(4 + BANK_EVENT_DELAY + 8);
+    rows_in_order = 0;
+    previous_row = -1;
+    for (int i = first_event; i < scrub_log.size(); i++) begin
+      if (scrub_log[i].bank != 1) begin
+        continue;
+      end
+      if (previous_row >= 0 && scrub_log[i].row != (previous_row + 1) % ROWS) begin
+        fail($sformatf("scrub of bank 1 read row %0d after row %0d", scrub_log[i].row, previous_row));
+      end else begin
+        rows_in_order++;
+      end
+      previous_row = scrub_log[i].row;
+    end
+    if (rows_in_order != ROWS) begin
+      fail($sformatf("scrub of bank 1 found %0d of %0d bad rows in order", rows_in_order, ROWS));
+    end
   endtask
 
   task automatic check_stall(string where);
@@ -1041,14 +1267,39 @@ module ocm_slice_tb;
     end
   endtask
 
-  task automatic queue_mixed(int count, int gap);
+  task automatic queue_mixed(int count, int gap, int bad_one_in = 0);
     for (int i = 0; i < count; i++) begin
-      send(make($urandom_range(1), $urandom_range(BANKS - 1), $urandom_range(ROWS - 1), random_word(), gap));
+      word_t word;
+      word = random_word();
+      if (bad_one_in > 0 && $urandom_range(bad_one_in - 1) == 0) begin
+        word = flip(word, $urandom_range(WORD_BITS - 1));
+      end
+      send(make($urandom_range(1), $urandom_range(BANKS - 1), $urandom_range(ROWS - 1), word, gap));
     end
   endtask
 
   task automatic test_credits();
+    int events_before;
     timed = 1'b0;
+
+    // bad writes that wait in the slots and in the held input register are each checked once, on arrival
+    drain_period = 0;
+    events_before = source_events[0];
+    queue_mixed(RSP_ENTRIES + STALL_OUTSTANDING - 3, 1);
+    for (int bank = 0; bank < 3; bank++) begin
+      send(make(1'b1, bank, ROWS - 1 - bank, flip(random_word(), 100 * bank + 7)));
+    end
+    step(150);
+    check_stall("bad writes held");
+    if (source_events[0] - events_before != 3) begin
+      fail($sformatf("%0d slice input events for 3 bad writes held in a stall", source_events[0] - events_before));
+    end
+    drain_period = 3;
+    wait_idle();
+    for (int bank = 0; bank < 3; bank++) begin
+      send(make(1'b0, bank, ROWS - 1 - bank));
+    end
+    wait_idle();
 
     drain_period = 0;
     queue_mixed(80, 1);
@@ -1071,7 +1322,7 @@ module ocm_slice_tb;
     drain_period = 1;
     wait_idle();
 
-    queue_mixed(200, 1);
+    queue_mixed(200, 1, 6);
     for (int turn = 0; turn < 6; turn++) begin
       drain_period = 0;
       step(30 + $urandom_range(20));
@@ -1277,6 +1528,9 @@ module ocm_slice_tb;
     first_response = 0;
     last_response = 0;
     events_seen = 0;
+    for (int source = 0; source < SLICE_CHECKERS; source++) begin
+      source_events[source] = 0;
+    end
     first_arrival_after_ready = -1;
     scrub_events_allowed = 1'b0;
     scrub_allowed_until = -1;
@@ -1331,6 +1585,7 @@ module ocm_slice_tb;
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
+    read_all_rows();
     if (request_credits != REQ_SLOTS) begin
       fail($sformatf("%0d request credits at the end, expected %0d", request_credits, REQ_SLOTS));
     end
