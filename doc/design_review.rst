@@ -1,15 +1,14 @@
 Aegina-OCM design review
 ========================
 
-The architecture was reviewed before design work by reviewers who had no part
-in it and were given only the requirements and the architecture. Each finding
-is a failing case that they worked through and showed. Findings R1 to R10 come
-from the first review and S1 to S5 from a second review of the revised
-architecture. Rows M1 to M4 are failing cases that the protocol models found,
-and rows L1 to L7 are weaknesses found later in the benches, mutants and first
-layouts. These later rows were not reviewed. Every fix is part of the
-specification, and the last column names the run or check that covers it, or
-says that none does.
+The architecture went through two reviews before design work, each against
+the requirements and the architecture alone. Each finding is a failing case
+worked through step by step. Findings R1 to R10 come from the first review and
+S1 to S5 from the second. Rows M1 to M4 are failing cases that the protocol
+models found, and rows L1 to L7 are weaknesses found later in the benches,
+mutants and first layouts. These later rows have not been through a review.
+Every fix is part of the specification, and the last column names the run or
+check that covers it, or says that none does.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
@@ -42,7 +41,7 @@ says that none does.
    "L6", "A port holding ``rsp_ready`` low stalls other ports' traffic through the shared response buffer of each slice whose head entry it owns.", "low", "None. It is not a deadlock, and the interface states it.", "order model, ``ocm_top_tb`` backpressure"
    "L7", "The top's own logic synthesizes to 70,295 cells (commit c203079) against 36,000 planned, close to the limit of 72,000. Its cells set the spine, and the die is about 560 x 320 um, 1.75:1 against 2:1.", "medium", "The spine is computed from the top's cell area. The outline target is not met, and the top floorplan is being reworked.", "floorplan check (outline), listed"
 
-The reviews also worked through and found sound: head-of-line saturation near
+The reviews also worked through and found sound head-of-line saturation near
 2.62 accesses a cycle, the order-queue argument that no two ports wait on each
 other's slices, the write-back priority and two reads of one row before its
 write-back lands, the uncontended latency of 10 cycles at the top and 6 in the
