@@ -7,6 +7,7 @@ module ocm_order_queue
   input  logic [1:0]        push_slice,
   input  logic              pop,
   output logic [1:0]        head_slice,
+  output logic [LANES-1:0][1:0] lane_slice,
   output logic [SLICES-1:0] head_target,
   output logic              ready
 );
@@ -61,8 +62,8 @@ module ocm_order_queue
     end
   end
 
-  // The head slice is registered twice: as a code for the wide response mux and as a
-  // one-hot target, qualified by valid, for the take decision.
+  // The head slice is registered as a code for the wide response mux and as a one-hot
+  // target, qualified by valid, for the take decision.
   assign next_read_pointer = read_pointer + 1'b1;
   assign head_valid_next = push | ~(empty | (single & pop));
 
@@ -77,8 +78,12 @@ module ocm_order_queue
     end
   end
 
+  // The wide response mux of each lane takes a copy of its own.
   always_ff @(posedge clk) begin
     head_slice <= head_slice_next;
+    for (int l = 0; l < LANES; l++) begin
+      lane_slice[l] <= head_slice_next;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -30,71 +30,130 @@ module ocm_port_stage
 
   localparam int ENTRY_BITS = 2 + WORD_ADDR_BITS + WORD_BITS;
 
+  logic                      input_clk;
+  logic                      input_valid;
+  logic                      input_write;
+  logic [31:5]               input_address;
+  logic [WORD_BITS-1:0]      input_data;
+  logic                      input_open;
+  logic                      input_to_head;
   logic                      address_error;
   logic [ENTRY_BITS-1:0]     incoming;
-  logic                      request_fire;
-  logic                      head_valid;
-  logic                      head_free;
-  logic                      skid_empty;
-  logic                      head_from_skid;
+  logic                      incoming_fire;
   logic                      head_from_input;
-  logic                      head_load;
   logic                      skid_push;
-  logic                      head_valid_next;
+  logic                      held_valid;
+  logic [LANES-1:0]          held_lane_valid;
+  logic                      held_fresh;
+  logic [SLICES-1:0]         held_request;
+  logic [ENTRY_BITS-1:0]     held_entry;
+  logic                      held_clk;
+  logic                      held_load;
+  logic                      head_valid;
+  logic                      head_fresh;
+  logic [ENTRY_BITS-1:0]     head_entry;
+  logic                      head_free;
+  logic                      head_from_skid;
+  logic [1:0]                skid_count_base;
   logic [1:0]                skid_count;
-  logic [1:0]                skid_count_next;
+  logic                      skid_write_base;
   logic                      skid_write_pointer;
   logic                      skid_read_pointer;
-  logic                      head_fresh;
-  logic [1:0]                load_slice;
+  logic                      skid_empty;
   logic                      skid_full_next;
   logic [ENTRY_BITS-1:0]     skid_word [2];
-  logic [ENTRY_BITS-1:0]     head_entry;
+  logic [ENTRY_BITS-1:0]     skid_read_word;
   logic [WORD_ADDR_BITS-1:0] head_word_address;
-  logic                      head_clk;
+
+  // port register
+  // Every request pin goes straight into this register and all decoding follows it, so that
+  // the 320 ps input budget and the climb from the pins only have to reach a flop.
+  always_ff @(posedge clk) begin
+    input_valid <= noc_req_valid;
+  end
+
+  ocm_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (noc_req_ready),
+    .test_enable (scan_en),
+    .gclk        (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_write <= noc_req_write;
+    input_address <= noc_req_addr[31:5];
+    input_data <= noc_req_data;
+  end
 
   // address decode
-  assign address_error = (|noc_req_addr[31:17]) || ({30'd0, noc_req_addr[8:7]} >= BANKS);
-  assign incoming = {noc_req_write, address_error, noc_req_addr[16:5], noc_req_data};
+  assign address_error = (|input_address[31:17]) || ({30'd0, input_address[8:7]} >= BANKS);
+  assign incoming = {input_write, address_error, input_address[16:5], input_data};
 
-  // head register and skid control
-  assign request_fire = noc_req_valid & noc_req_ready;
+  // transfer of the last cycle
+  // The port register holds it now. The head and skid registers below lag by the same cycle,
+  // so the head and the skid of this cycle are put together from them and the port register.
+  assign incoming_fire = input_valid & input_open;
+  assign head_from_input = incoming_fire & input_to_head;
+  assign skid_push = incoming_fire & ~input_to_head;
+
+  // A held head and a head from the port register never meet, so the wide head mux and the
+  // skid read are steered by registers alone and not by the input valid. Each lane of the
+  // head mux has a copy of the held flag that stands in the lane's half of the spine.
+  assign head_valid = held_valid | head_from_input;
+  assign head_fresh = held_fresh | head_from_input;
+  assign head_entry[ENTRY_BITS-1:WORD_BITS] = held_valid ? held_entry[ENTRY_BITS-1:WORD_BITS]
+                                                         : incoming[ENTRY_BITS-1:WORD_BITS];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_head_lane
+    assign head_entry[LANE_BITS*l +: LANE_BITS] = held_lane_valid[l] ? held_entry[LANE_BITS*l +: LANE_BITS]
+                                                                    : incoming[LANE_BITS*l +: LANE_BITS];
+  end
+  assign skid_count = skid_count_base + {1'b0, skid_push};
+  assign skid_write_pointer = skid_write_base ^ skid_push;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      head_request[s] = held_request[s] | (head_from_input & (input_address[6:5] == 2'(s)));
+    end
+  end
+
+  // head and skid control
   assign skid_empty = skid_count == 2'd0;
   assign head_free = ~head_valid | head_grant;
   assign head_from_skid = head_free & ~skid_empty;
-  assign head_from_input = head_free & skid_empty & request_fire;
-  assign head_load = head_from_skid | head_from_input;
-  assign skid_push = request_fire & ~head_from_input;
-  assign head_valid_next = head_load | (head_valid & ~head_grant);
-  assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, head_from_skid};
+  assign skid_read_word = (skid_count_base == 2'd0) ? incoming : skid_word[skid_read_pointer];
 
-  // The grant arrives late, so the next ready and the next slice request are worked out for
-  // a free head and a held head, and the grant only picks one. A skid at two entries can
-  // have no push, because ready was low.
-  assign skid_full_next = (skid_count == 2'd2) | ((skid_count == 2'd1) & request_fire);
-  assign load_slice = skid_empty ? noc_req_addr[6:5] : skid_word[skid_read_pointer][WORD_BITS +: 2];
+  // Ready is registered before the valid of this cycle is known, so a transfer is assumed in
+  // every cycle in which ready is high. A skid at two entries then never sees a push.
+  assign skid_full_next = (skid_count == 2'd2) | ((skid_count == 2'd1) & noc_req_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      head_request <= '0;
-      head_fresh <= 1'b0;
-      skid_count <= '0;
-      skid_write_pointer <= 1'b0;
+      input_open <= 1'b0;
+      input_to_head <= 1'b0;
+      held_valid <= 1'b0;
+      held_lane_valid <= '0;
+      held_fresh <= 1'b0;
+      held_request <= '0;
+      skid_count_base <= '0;
+      skid_write_base <= 1'b0;
       skid_read_pointer <= 1'b0;
       noc_req_ready <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
+      input_open <= noc_req_ready;
+      input_to_head <= head_free & skid_empty;
+      held_valid <= head_from_skid | (head_valid & ~head_grant);
+      held_lane_valid <= {LANES{head_from_skid | (head_valid & ~head_grant)}};
+      held_fresh <= head_from_skid;
       if (head_free) begin
         for (int s = 0; s < SLICES; s++) begin
-          head_request[s] <= (~skid_empty | request_fire) & (load_slice == 2'(s));
+          held_request[s] <= ~skid_empty & (skid_read_word[WORD_BITS +: 2] == 2'(s));
         end
+      end else begin
+        held_request <= head_request;
       end
-      head_fresh <= head_load;
-      skid_count <= skid_count_next;
-      if (skid_push) begin
-        skid_write_pointer <= ~skid_write_pointer;
-      end
+      skid_count_base <= skid_count - {1'b0, head_from_skid};
+      skid_write_base <= skid_write_pointer;
       if (head_from_skid) begin
         skid_read_pointer <= ~skid_read_pointer;
       end
@@ -105,11 +164,14 @@ module ocm_port_stage
   // skid entries
   for (genvar i = 0; i < 2; i++) begin : g_skid
     logic entry_clk;
+    logic entry_load;
     logic [ENTRY_BITS-1:0] entry;
+
+    assign entry_load = skid_push & (skid_write_base == 1'(i));
 
     ocm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (skid_push & (skid_write_pointer == 1'(i))),
+      .enable      (entry_load),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
@@ -122,15 +184,19 @@ module ocm_port_stage
   end
 
   // port stage register
+  // The enable leaves out the grant, which arrives late; a load while the head is held keeps
+  // its word.
+  assign held_load = ~skid_empty | head_from_input;
+
   ocm_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (held_load),
     .test_enable (scan_en),
-    .gclk        (head_clk)
+    .gclk        (held_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    head_entry <= skid_empty ? incoming : skid_word[skid_read_pointer];
+  always_ff @(posedge held_clk) begin
+    held_entry <= head_from_skid ? skid_read_word : head_entry;
   end
 
   assign {head_write, head_error, head_word_address, head_data} = head_entry;

@@ -23,6 +23,7 @@ module ocm_response_buffer
   logic [COUNT_BITS-1:0]   count;
   logic [ENTRY_BITS-1:0]   entry_word [RSP_ENTRIES];
   logic [RSP_ENTRIES-1:0]  read_select;
+  logic [LANES-1:0][RSP_ENTRIES-1:0] lane_select;
   logic [RSP_ENTRIES-1:0]  after_read_select;
   logic                    empty;
   logic                    single;
@@ -40,10 +41,15 @@ module ocm_response_buffer
   assign single = count == COUNT_BITS'(1);
 
   // pointers and response credit
+  // Each lane reads its bits with a copy of the read select of its own, which stands in the
+  // lane's half of the spine, since one select would have to reach across the whole spine.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_select <= RSP_ENTRIES'(1);
+      for (int l = 0; l < LANES; l++) begin
+        lane_select[l] <= RSP_ENTRIES'(1);
+      end
       count <= '0;
       credit <= 1'b0;
     end else begin
@@ -52,6 +58,9 @@ module ocm_response_buffer
       end
       if (pop) begin
         read_select <= after_read_select;
+        for (int l = 0; l < LANES; l++) begin
+          lane_select[l] <= {lane_select[l][RSP_ENTRIES-2:0], lane_select[l][RSP_ENTRIES-1]};
+        end
       end
       if (in_valid & ~pop) begin
         count <= count + 1'b1;
@@ -88,8 +97,11 @@ module ocm_response_buffer
     port_at_read = '0;
     port_after_read = '0;
     for (int i = 0; i < RSP_ENTRIES; i++) begin
-      {head_error, head_data} = {head_error, head_data}
-                              | (entry_word[i][WORD_BITS:0] & {(WORD_BITS+1){read_select[i]}});
+      head_error = head_error | (entry_word[i][WORD_BITS] & read_select[i]);
+      for (int l = 0; l < LANES; l++) begin
+        head_data[LANE_BITS*l +: LANE_BITS] = head_data[LANE_BITS*l +: LANE_BITS]
+                                            | (entry_word[i][LANE_BITS*l +: LANE_BITS] & {LANE_BITS{lane_select[l][i]}});
+      end
       port_at_read = port_at_read | (entry_word[i][WORD_BITS+2:WORD_BITS+1] & {2{read_select[i]}});
       port_after_read = port_after_read | (entry_word[i][WORD_BITS+2:WORD_BITS+1] & {2{after_read_select[i]}});
     end

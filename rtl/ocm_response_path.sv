@@ -23,6 +23,7 @@ module ocm_response_path
   logic [SLICES-1:0][WORD_BITS-1:0] buffer_data;
   logic [SLICES-1:0]                buffer_pop;
   logic [PORTS-1:0][1:0]            order_slice;
+  logic [PORTS-1:0][LANES-1:0][1:0] order_lane_slice;
   logic [PORTS-1:0][SLICES-1:0]     order_target;
   logic [PORTS-1:0]                 take;
 
@@ -59,6 +60,9 @@ module ocm_response_path
     logic                 output_error;
     logic [WORD_BITS-1:0] output_data;
     logic                 skid_valid;
+    logic [LANES-1:0]     lane_skid_valid;
+    logic [LANES-1:0]     lane_skid_hold;
+    logic                 ready_seen;
     logic                 skid_error;
     logic [WORD_BITS-1:0] skid_data;
     logic                 output_free;
@@ -76,6 +80,7 @@ module ocm_response_path
       .push_slice  (head_slice[p]),
       .pop         (take[p]),
       .head_slice  (order_slice[p]),
+      .lane_slice  (order_lane_slice[p]),
       .head_target (order_target[p]),
       .ready       (order_ready[p])
     );
@@ -92,19 +97,31 @@ module ocm_response_path
     assign output_load = output_free & (skid_valid | take[p]);
     assign skid_load = take[p] & ~output_free;
 
+    // Each lane of the output and skid registers is steered by a copy of the skid flag and of
+    // the order queue's head slice, which stand in the lane's half of the spine. The copies of
+    // the skid flag are put together from the ready of the last cycle, registered at the pin,
+    // so that the ready pin does not have to reach across the spine within its input budget.
+    always_ff @(posedge clk) begin
+      ready_seen <= noc_rsp_ready[p];
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         output_valid <= 1'b0;
         output_error <= 1'b0;
         skid_valid <= 1'b0;
+        lane_skid_hold <= '0;
       end else begin
         output_valid <= output_load | (output_valid & ~noc_rsp_ready[p]);
         if (output_load) begin
           output_error <= skid_valid ? skid_error : buffer_error[order_slice[p]];
         end
         skid_valid <= skid_load | (skid_valid & ~output_free);
+        lane_skid_hold <= {LANES{output_valid & (take[p] | skid_valid)}};
       end
     end
+
+    assign lane_skid_valid = lane_skid_hold & ~{LANES{ready_seen}};
 
     ocm_clock_gate u_output_gate (
       .clk         (clk),
@@ -114,19 +131,29 @@ module ocm_response_path
     );
 
     always_ff @(posedge output_clk) begin
-      output_data <= skid_valid ? skid_data : buffer_data[order_slice[p]];
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_skid_valid[l]) begin
+          output_data[LANE_BITS*l +: LANE_BITS] <= skid_data[LANE_BITS*l +: LANE_BITS];
+        end else begin
+          output_data[LANE_BITS*l +: LANE_BITS] <= buffer_data[order_lane_slice[p][l]][LANE_BITS*l +: LANE_BITS];
+        end
+      end
     end
 
+    // The skid gate opens for every word that the port takes, and only the skid flag says
+    // whether the skid holds one, so the ready pin, late in its cycle, stays off that gate.
     ocm_clock_gate u_skid_gate (
       .clk         (clk),
-      .enable      (skid_load),
+      .enable      (take[p]),
       .test_enable (scan_en),
       .gclk        (skid_clk)
     );
 
     always_ff @(posedge skid_clk) begin
       skid_error <= buffer_error[order_slice[p]];
-      skid_data <= buffer_data[order_slice[p]];
+      for (int l = 0; l < LANES; l++) begin
+        skid_data[LANE_BITS*l +: LANE_BITS] <= buffer_data[order_lane_slice[p][l]][LANE_BITS*l +: LANE_BITS];
+      end
     end
 
     assign noc_rsp_valid[p] = output_valid;
