@@ -16,6 +16,11 @@ set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks p
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # pclk to clk crossings, bounded like the other direction
 set_max_delay 714 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The bridge loads its held write, address and data in the pclk edge that toggles the request,
+# and the register file uses them only after the toggle has passed two synchronizer flops and
+# the request register, so the held word is stable two clk cycles before its use. Two periods
+# bound these paths, which cross the spine from the bridge to the checkers' arm registers.
+set_max_delay 1428 -ignore_clock_latency -from [get_cells {u_bridge.hold_*}] -to [get_clocks clk]
 # sampled a cycle or more later, as above
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
