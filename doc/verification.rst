@@ -70,8 +70,8 @@ Top bench
 ~~~~~~~~~
 
 ``tb/ocm_top_tb.sv`` drives the four NoC ports and the APB port, and checks
-against ``tb/ocm_ref_model.sv``. It was written from the interface by someone
-other than the RTL's author. The model keeps every write that a read may still
+against ``tb/ocm_ref_model.sv``. It was written from the interface, apart from
+the RTL. The model keeps every write that a read may still
 see, because the order across ports is free, and the expected state of the FCU
 and the registers. Every log record is read back over APB and compared.
 
