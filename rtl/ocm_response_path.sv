@@ -140,11 +140,9 @@ module ocm_response_path
       end
     end
 
-    // The skid gate opens for every word that the port takes, and only the skid flag says
-    // whether the skid holds one, so the ready pin, late in its cycle, stays off that gate.
     ocm_clock_gate u_skid_gate (
       .clk         (clk),
-      .enable      (take[p]),
+      .enable      (skid_load),
       .test_enable (scan_en),
       .gclk        (skid_clk)
     );
