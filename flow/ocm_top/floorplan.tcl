@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/m6_bands.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 read_physical_views
 read_verilog $::env(NETLIST)
 link_design ocm_top
@@ -40,7 +41,7 @@ set channel $side_margin
 set north_margin [expr {2 * $row_height}]
 
 # the south margin holds a buffer for every NoC pin, half filling its rows,
-# since nothing can stand on the 130 um of M7 up to the spine; it ends on the
+# since nothing can stand on the 140 um of M7 up to the spine; it ends on the
 # M6 track grid
 set noc_pins 0
 foreach bterm [$block getBTerms] {
@@ -48,7 +49,7 @@ foreach bterm [$block getBTerms] {
     incr noc_pins
   }
 }
-set port_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set port_buffer [$db findMaster BUFx6f_ASAP7_75t_L]
 set buffer_width [expr {[$port_buffer getWidth] / double($dbu)}]
 set buffer_rows [expr {int(ceil(2.0 * $noc_pins * $buffer_width / (2 * $slice_width + $channel)))}]
 set south_margin [snap_up [expr {2 * $row_height + $buffer_rows * $row_height + $halo}] [expr {2 * 0.032}]]
@@ -56,11 +57,13 @@ set south_margin [snap_up [expr {2 * $row_height + $buffer_rows * $row_height + 
 # spine height
 # the largest of: the upright log macros with their keep-outs, the wires that
 # cross the spine's middle on M2, M4 and M6 (about 40 tracks a micron), and
-# the top's own cells at the slice's utilization over the spine beside the
-# centre column and the log macros
+# the rows for the top's own cells. Those are sized for the cells after
+# repair, hold buffers and the clock tree (spine_growth over the scan-swapped
+# netlist) at a placement density of spine_density. With the top's own logic
+# at about twice the planned 36,000 cells and the log macros upright, the die
+# comes out near 1.7:1 rather than 2:1.
 set crossing_wires 1470
 set crossing_tracks_per_um 40.0
-set utilization 0.62
 set cell_area [scan_cell_area]
 set core_width [expr {2 * $slice_width + $channel}]
 set log_pins 0
@@ -71,8 +74,10 @@ foreach mterm [$log_master getMTerms] {
 }
 set log_channel [snap_up [expr {2 * $halo + 2 * $log_pins * 0.048 / 0.75}] $site_width]
 set spine_cell_width [expr {$core_width - $channel - 2 * $log_width - 2 * $log_channel}]
-set spine [expr {max($log_height + 2 * $halo, $crossing_wires / $crossing_tracks_per_um, \
-  $cell_area / $utilization / $spine_cell_width)}]
+set spine_cells [expr {$cell_area * $spine_growth / $spine_density / $spine_cell_width}]
+set spine [expr {max($log_height + 2 * $halo, $crossing_wires / $crossing_tracks_per_um, $spine_cells)}]
+puts [format "top: spine %.2f um for the cells, %.2f um for the log macros, %.2f um for the crossing" \
+  $spine_cells [expr {$log_height + 2 * $halo}] [expr {$crossing_wires / $crossing_tracks_per_um}]]
 
 # the north row is moved by whole M6 band periods from the south row, so the
 # two rows share one band pattern and the supply straps one set of free tracks
@@ -266,6 +271,296 @@ foreach row [list $south_row $north_row] {
 }
 
 source $::env(FLOW_DIR)/scan_swap.tcl
+
+# port registers
+# Every NoC pin has a register of its own, which is put in the spine's south
+# rows straight above the pin and fixed, so that the climb over the slice on
+# M7 is the whole of the port path. The APB output registers stand at the
+# east end by their pins. The fault register is left beside the fault logic,
+# which is spread out with the FCU.
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set input [expr {[$bterm getIoType] eq "INPUT"}]
+      if {$input != [$iterm isInputSignal]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        return $inst
+      }
+      if {![regexp {^(BUF|INV)} [$master getName]]} {
+        return "NULL"
+      }
+      foreach other [$inst getITerms] {
+        if {[[$other getMTerm] getSigType] eq "SIGNAL" && [$other isInputSignal] != $input} {
+          set next [$other getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return "NULL"
+}
+
+# free stretches of the rows between two heights, less taps and the log
+# macros with a keep-out
+set core_box [$block getCoreArea]
+set site_step [$site getWidth]
+set row_step [$site getHeight]
+proc free_rows {y0 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set keepout [expr {round($::halo * $dbu)}]
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP" || [$inst getPlacementStatus] eq "FIRM" && ![$master isBlock]} {
+      lappend obstacles [$inst getBBox] 0
+    } elseif {[$master isBlock] && [$master getName] ne "ocm_slice"} {
+      lappend obstacles [$inst getBBox] $keepout
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < round($y0 * $dbu) || [$box yMax] > round($y1 * $dbu)} {
+      continue
+    }
+    set stretches [list [list [$box xMin] [$box xMax]]]
+    foreach {obstacle margin} $obstacles {
+      if {[$obstacle yMax] + $margin <= [$box yMin] || [$obstacle yMin] - $margin >= [$box yMax]} {
+        continue
+      }
+      set left [expr {[$obstacle xMin] - $margin}]
+      set right [expr {[$obstacle xMax] + $margin}]
+      set cut {}
+      foreach stretch $stretches {
+        lassign $stretch x0 x1
+        if {$right <= $x0 || $left >= $x1} {
+          lappend cut $stretch
+          continue
+        }
+        if {$left > $x0} {
+          lappend cut [list $x0 $left]
+        }
+        if {$right < $x1} {
+          lappend cut [list $right $x1]
+        }
+      }
+      set stretches $cut
+    }
+    lappend rows [list [$box yMin] [$row getOrient] [lsort -integer -index 0 $stretches]]
+  }
+  return [lsort -integer -index 0 $rows]
+}
+
+# cells side by side at the free x nearest the target, in the lowest of the
+# rows where they land no more than a micron aside for each row they go up;
+# the place taken is cut out of the row, and a spread over 1 cuts out that
+# much more, as room for other cells
+proc place_near {rows_name cells target {spread 1.0}} {
+  upvar $rows_name rows
+  set dbu [[ord::get_db_block] getDefUnits]
+  set step [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set taken [expr {max($width, int($spread * $width / $step) * $step)}]
+  set best ""
+  set best_cost 0
+  set index 0
+  foreach row $rows {
+    set rise [expr {$index * $dbu}]
+    if {$best ne "" && $rise >= $best_cost} {
+      break
+    }
+    set stretches [lindex $row 2]
+    set middle [lsearch -sorted -integer -index 0 -bisect $stretches $target]
+    set count [llength $stretches]
+    foreach direction {-1 1} {
+      set at [expr {$direction < 0 ? max($middle, 0) : $middle + 1}]
+      for {} {$at >= 0 && $at < $count} {incr at $direction} {
+        lassign [lindex $stretches $at] x0 x1
+        set place [expr {min(max($target, $x0), $x1 - $width)}]
+        set aside [expr {abs($place - $target)}]
+        if {$best ne "" && ($direction < 0 ? $target - $x1 : $x0 - $target) + $rise >= $best_cost} {
+          break
+        }
+        if {$place >= $x0 && ($best eq "" || $aside + $rise < $best_cost)} {
+          set best [list $index $at $place]
+          set best_cost [expr {$aside + $rise}]
+        }
+      }
+    }
+    incr index
+  }
+  lassign $best index at place
+  lassign [lindex $rows $index] y orient stretches
+  foreach inst $cells {
+    $inst setOrient $orient
+    $inst setLocation $place $y
+    $inst setPlacementStatus FIRM
+    incr place [[$inst getMaster] getWidth]
+  }
+  lassign [lindex $stretches $at] x0 x1
+  set left [expr {$place - $width}]
+  set right [expr {min($left + $taken, $x1)}]
+  set pieces {}
+  if {$left - $x0 >= $step} {
+    lappend pieces [list $x0 $left]
+  }
+  if {$x1 - $right >= $step} {
+    lappend pieces [list $right $x1]
+  }
+  lset rows $index 2 [lreplace $stretches $at $at {*}$pieces]
+}
+
+# the register of each pin on one edge, in pin order along the edge
+proc edge_registers {edge} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    switch $edge {
+      south {
+        if {![string match noc* $name]} {
+          continue
+        }
+        set along [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      }
+      east {
+        if {![string match apb_* $name] || [$bterm getIoType] ne "OUTPUT"} {
+          continue
+        }
+        set along [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      }
+    }
+    set register [port_register $bterm]
+    if {$register ne "NULL" || ($edge eq "south" && [$bterm getNet] ne "NULL")} {
+      lappend registers [list $along $register $bterm]
+    }
+  }
+  return [lsort -integer -index 0 $registers]
+}
+
+# climb buffers
+# A buffer in the south margin drives each NoC pin or takes it in, and an
+# output register drives the climb through a buffer beside it; an input that
+# feeds logic as well as a register ends its climb in a buffer. The climbing
+# net is left alone by repair: placement estimates price it with the average
+# layer, on which 140 um always misses the slew limit, and buffers that repair
+# put over a slice would be legalized to both ends of the climb in turn.
+set south_registers [edge_registers south]
+set pin_cells {}
+set spine_cells {}
+set index 0
+foreach triple $south_registers {
+  lassign $triple along register bterm
+  set pin_net [$bterm getNet]
+  set pin_buffer [odb::dbInst_create $block $port_buffer noc_pin_buffer_$index]
+  set climb [odb::dbNet_create $block noc_climb_$index]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [lmap iterm [$pin_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [[lindex $loads 0] getInst] eq $register} {
+      set fanout $climb
+      lappend spine_cells [list $along $register]
+    } else {
+      set spine_buffer [odb::dbInst_create $block $port_buffer noc_spine_buffer_$index]
+      set fanout [odb::dbNet_create $block noc_fanout_$index]
+      [$spine_buffer findITerm A] connect $climb
+      [$spine_buffer findITerm Y] connect $fanout
+      $spine_buffer setDoNotTouch 1
+      lappend spine_cells [list $along $spine_buffer]
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $fanout
+    }
+    [$pin_buffer findITerm A] connect $pin_net
+    [$pin_buffer findITerm Y] connect $climb
+  } else {
+    set spine_buffer [odb::dbInst_create $block $port_buffer noc_spine_buffer_$index]
+    set pin_wire [odb::dbNet_create $block noc_pin_$index]
+    $bterm disconnect
+    $bterm connect $pin_wire
+    [$spine_buffer findITerm A] connect $pin_net
+    [$spine_buffer findITerm Y] connect $climb
+    [$pin_buffer findITerm A] connect $climb
+    [$pin_buffer findITerm Y] connect $pin_wire
+    $spine_buffer setDoNotTouch 1
+    lappend spine_cells [list $along $register $spine_buffer]
+  }
+  $pin_buffer setDoNotTouch 1
+  $climb setDoNotTouch 1
+  lappend pin_cells [list $along $pin_buffer]
+  incr index
+}
+
+# port registers and climb buffers above their pins, pin buffers in the
+# south margin below
+set rows [free_rows $spine_y0 $spine_y1]
+foreach cells $spine_cells {
+  set target [expr {[lindex $cells 0] - [[[lindex $cells 1] getMaster] getWidth] / 2}]
+  place_near rows [lrange $cells 1 end] [expr {$target / $site_step * $site_step}]
+}
+puts "top: [llength $spine_cells] NoC port registers in the spine's south rows"
+set rows [free_rows 0 $south_row]
+foreach cells $pin_cells {
+  set target [expr {[lindex $cells 0] - [$port_buffer getWidth] / 2}]
+  place_near rows [lrange $cells 1 end] [expr {$target / $site_step * $site_step}]
+}
+puts "top: [llength $pin_cells] NoC pin buffers in the south margin"
+
+# crossbar output registers
+# Each stands in a column over the NoC pins of its word bit, beside the port
+# registers and heads of that bit, so that the grant path from the arbiter
+# through the request mux stays short. The wire on to the slice, which may
+# cross to the other half of the spine, has the whole next cycle.
+set rows [free_rows $spine_y0 $spine_y1]
+set crossbar_registers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_crossbar\.g_slice\[\d\]\.output_data\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> bit]} {
+    dict lappend crossbar_registers $bit $inst
+  }
+}
+foreach bit [lsort -integer [dict keys $crossbar_registers]] {
+  set along 0
+  foreach port {0 1 2 3} {
+    set pin_box [[lindex [[$block findBTerm noc${port}_req_data\[$bit\]] getBPins] 0] getBBox]
+    incr along [expr {([$pin_box xMin] + [$pin_box xMax]) / 8}]
+  }
+  foreach inst [dict get $crossbar_registers $bit] {
+    set target [expr {($along - [[$inst getMaster] getWidth] / 2) / $site_step * $site_step}]
+    place_near rows [list $inst] $target 2.0
+  }
+}
+puts "top: [llength [concat {*}[dict values $crossbar_registers]]] crossbar output registers over their bits"
+
+# east: each register as far east as it fits, in the rows nearest its pin
+set spine_rows [free_rows $spine_y0 $spine_y1]
+set east_registers [edge_registers east]
+foreach triple $east_registers {
+  lassign $triple along inst
+  set distances {}
+  set index 0
+  foreach row $spine_rows {
+    lappend distances [list [expr {abs([lindex $row 0] + $row_step / 2 - $along)}] $index]
+    incr index
+  }
+  set nearest [lmap pair [lrange [lsort -integer -index 0 $distances] 0 7] {lindex $pair 1}]
+  set near [lmap index $nearest {lindex $spine_rows $index}]
+  place_near near [list $inst] [expr {[$core_box xMax] - [[$inst getMaster] getWidth]}]
+  foreach index $nearest row $near {
+    lset spine_rows $index $row
+  }
+}
+puts "top: [llength $east_registers] APB output registers at the east end"
 
 set used_area [scan_cell_area]
 foreach inst [concat $slices $logs] {

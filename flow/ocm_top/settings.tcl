@@ -1,3 +1,9 @@
+# floorplan
+# the scan-swapped cells grow by about a third through repair, hold buffers
+# and the clock tree, and the spine is sized for that at 60% density
+set spine_growth 1.3
+set spine_density 0.60
+
 # placement
 set place_density 0.68
 set signal_layers M2-M7
