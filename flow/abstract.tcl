@@ -8,13 +8,12 @@ rename set_driving_cell set_driving_cell_from_library
 proc set_driving_cell {args} {}
 
 set stage $::env(STAGE)
-set ::clock_tree_built [expr {$stage in {cts route}}]
+set ::clock_tree_built [expr {$stage in {cts route final}}]
 read_db $out/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_sdc $::env(SDC)
-if {$stage eq "route"} {
-  define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {$stage in {route final}} {
+  read_spef $out/$stage.spef
 } else {
   estimate_parasitics -placement
 }

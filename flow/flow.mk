@@ -22,7 +22,7 @@ MACROS_ocm_top := fakeram_256x64
 BLOCK_VIEWS := $(BUILD)/ocm_slice/layout/abstract
 BLOCKS_ocm_top := ocm_slice
 SLICE_VIEWS := $(addprefix $(BLOCK_VIEWS)/,ocm_slice.lef ocm_slice_ss.lib ocm_slice_ff.lib ocm_slice_tt.lib)
-VIEW_STAGE ?= route
+VIEW_STAGE ?= final
 IMAGE_STAGE ?= place
 
 COMMON_SCRIPTS := $(FLOW)/setup.tcl tools/tools.mk
@@ -83,20 +83,75 @@ $$($(1)_dir)/route.odb: $$($(1)_dir)/route.sums
 $$($(1)_dir)/%.png: $$($(1)_dir)/%.odb $(FLOW)/image.tcl
 	$$(call draw,$(1),$$*)
 
+$$($(1)_dir)/fill.sums: $$($(1)_dir)/route.odb $(FLOW)/fill.tcl $(COMMON_SCRIPTS) FORCE
+	$$(stamp)
+$$($(1)_dir)/fill.odb: $$($(1)_dir)/fill.sums
+	$$(call run_stage,$(1),$(FLOW)/fill.tcl,fill)
+
+$$($(1)_dir)/final.sums: $$($(1)_dir)/fill.odb $(SDC_$(1)) $(FLOW)/final.tcl $(FLOW)/$(1)/settings.tcl $(FLOW)/reports.tcl \
+    $(COMMON_SCRIPTS) FORCE
+	$$(stamp)
+$$($(1)_dir)/final.odb $$($(1)_dir)/final.def $$($(1)_dir)/final.v $$($(1)_dir)/final.spef &: $$($(1)_dir)/final.sums
+	$$(call run_stage,$(1),$(FLOW)/final.tcl,final,CORNERS="SS FF")
+
+$$($(1)_dir)/final.gds: $$($(1)_dir)/final.def $(FLOW)/gds.py $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/layout/final.gds)
+	$$(call merge_gds,$(1))
+
+$(HANDOFF)/$(1)/%: $$($(1)_dir)/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)/$(1).sdc: $(SDC_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
 $(1)-floorplan: $$($(1)_dir)/floorplan.odb
 $(1)-pdn: $$($(1)_dir)/pdn.odb
 $(1)-place: $$($(1)_dir)/place.odb
 $(1)-cts: $$($(1)_dir)/cts.odb
 $(1)-route: $$($(1)_dir)/route.odb
+$(1)-fill: $$($(1)_dir)/fill.odb
+$(1)-final: $$($(1)_dir)/final.odb
+$(1)-gds: $$($(1)_dir)/final.gds
+$(1)-handoff: $(addprefix $(HANDOFF)/$(1)/,final.gds final.def final.v final.spef $(1).sdc) \
+    $(if $(filter ocm_slice,$(1)),$(patsubst $(BLOCK_VIEWS)/%,$(HANDOFF)/$(1)/%,$(SLICE_VIEWS)))
 $(1)-image: $$($(1)_dir)/$(IMAGE_STAGE).png
-.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-image
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-fill $(1)-final $(1)-gds \
+  $(1)-handoff $(1)-image
+endef
+
+# GDS
+# the open tools merge the kit's cell layouts and any hardened block's GDS into
+# the routed DEF; the SRAM macros have no layout and stay empty cells
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELLS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_BLACK_BOXES := fakeram*
+HANDOFF ?= $(BUILD)/handoff
+
+define merge_gds
+	cd $(CURDIR) && klayout -zz -rd lyt=$(GDS_TECH) -rd layout_def=$(BUILD)/$(1)/layout/final.def -rd gds=$(BUILD)/$(1)/layout/final.gds \
+	  -rd lefs="$(GDS_LEFS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) $(foreach block,$(BLOCKS_$(1)),$(BLOCK_VIEWS)/$(block).lef)" \
+	  -rd cell_gds="$(GDS_CELLS) $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/layout/final.gds)" \
+	  -rd empty="$(GDS_BLACK_BOXES)" -r $(FLOW)/gds.py > $(BUILD)/$(1)/layout/gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/layout/gds.log; exit 1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+$(HANDOFF)/ocm_slice/%: $(BLOCK_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# every level through detailed routing, and to its GDS
+layout-route: $(foreach level,$(LEVELS),$(level)-route)
+layout-gds: $(foreach level,$(LEVELS),$(level)-gds)
+.PHONY: layout-route layout-gds
+
 # the slice seen from the top: pin and blockage view, and one timing view a
 # corner, each written in a session with that corner alone
-$(BLOCK_VIEWS)/abstract.sums: $(ocm_slice_dir)/$(VIEW_STAGE).odb $(SDC_ocm_slice) $(FLOW)/abstract.tcl \
+$(BLOCK_VIEWS)/abstract.sums: $(ocm_slice_dir)/$(VIEW_STAGE).odb $(wildcard $(ocm_slice_dir)/$(VIEW_STAGE).spef) \
+    $(SDC_ocm_slice) $(FLOW)/abstract.tcl \
     $(COMMON_SCRIPTS) FORCE
 	$(stamp)
 $(SLICE_VIEWS) &: $(BLOCK_VIEWS)/abstract.sums

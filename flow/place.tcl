@@ -3,6 +3,37 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 read_stage pdn
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
+# port buffers
+# an input that meets logic directly gets a buffer of its own, which repair
+# may size but not remove, so that the port drives one known cell
+if {[info exists port_buffer]} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $port_buffer]
+  set buffered 0
+  foreach port [all_inputs -no_clocks] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {![llength $loads] || ![llength [lsearch -all -inline -not -regexp \
+        [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] {^BUF}]]} {
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
+    set buffered_net [odb::dbNet_create $block port_net_$name]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered_net
+    $buffer setDoNotTouch 1
+    incr buffered
+  }
+  global_connect
+  puts "place: $buffered input ports buffered"
+}
+
 # first placement for the scan order
 global_placement -density $place_density
 source $::env(FLOW_DIR)/scan_stitch.tcl
@@ -19,6 +50,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 read_sdc $::env(SDC)
+free_scan_enable
 save_stage repaired
 
 # setup repair

@@ -27,7 +27,7 @@ estimate_parasitics -global_routing
 repair_design
 apply_cell_rules 1
 repair_timing -setup -skip_pin_swap
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin
 apply_cell_rules
 detailed_placement
 global_route -congestion_report_file $reports/congestion_repaired.rpt
@@ -37,22 +37,19 @@ save_stage global_route
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $reports/route_drc.rpt
+set drc_report [open $reports/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $drc_report]]
+close $drc_report
+puts "route: $violations router violations"
 
-# fillers of each threshold, since an SLVT cell's implant must meet its own
-set fillers {}
-foreach vt {L SL R} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement
 save_stage route
 write_def $out/route.def
 
 # routed timing at both corners
+# the extraction reaches the timer only through a SPEF file
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/route.spef
+read_spef $out/route.spef
 set stage route
 source $::env(FLOW_DIR)/reports.tcl

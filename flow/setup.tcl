@@ -89,12 +89,25 @@ proc read_stage {name} {
   read_db $::env(OUT)/$name.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
   read_sdc $::env(SDC)
+  free_scan_enable
   apply_cell_rules
+}
+
+# The functional constraints hold scan_en at 0, and a net under case analysis
+# is neither buffered, sized nor checked for slew, so a level can free it for
+# layout. Sign-off reads the enable's tree in every mode.
+proc free_scan_enable {} {
+  if {[info exists ::scan_enable_free] && $::scan_enable_free} {
+    unset_case_analysis [get_ports scan_en]
+  }
 }
 
 proc save_stage {name} {
   write_db $::env(OUT)/$name.odb
 }
+
+# hold slack that repair keeps in hand, unless a level's settings raise it
+set hold_margin 0
 
 # cell choice
 # small-drive cells crowd the pin tracks, and RVT stays out of repair so that

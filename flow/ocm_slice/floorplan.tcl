@@ -23,17 +23,23 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# a 2:1 core at 62% utilization, counting cells, taps and macros; the taps
-# are estimated from a first outline, one per tap step and two end caps a row
+# a 2:1 core at 62% utilization as routed, counting cells, taps and macros
+# The cells are sized at what routing leaves, not at what synthesis gives. The
+# routed run of the outline sized from the synthesized area grew them from
+# 8,422 to 10,980 um2 (timing and electrical repair 1,722, hold buffers 708,
+# clock tree 129), so the scan netlist's area is scaled by 1.30. The taps are
+# estimated from a first outline, one per tap step and two end caps a row.
 set utilization 0.62
 set aspect 2.0
+set cell_growth 1.30
+set final_cell_area [expr {$cell_growth * $cell_area}]
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
 set tap_area [master_area $tap_master]
 set tap_distance 25.0
-set core_height [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect)}]
+set core_height [expr {sqrt(($final_cell_area + $macro_area) / $utilization / $aspect)}]
 set rows [expr {$core_height / $row_height}]
 set taps [expr {$rows * (ceil($aspect * $core_height / (2 * $tap_distance)) + 2)}]
-set used_area [expr {$cell_area + $macro_area + $taps * $tap_area}]
+set used_area [expr {$final_cell_area + $macro_area + $taps * $tap_area}]
 set core_height [snap_up [expr {sqrt($used_area / $utilization / $aspect)}] $row_height]
 set core_width [snap_up [expr {$aspect * $core_height}] [expr {8 * $site_width}]]
 
@@ -59,8 +65,8 @@ set core_y1 [expr {$core_y0 + $core_height}]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site asap7sc7p5t
-puts [format "slice: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "slice: cells %.1f um2 (%.1f um2 expected as routed), macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $final_cell_area $macro_area $core_width $core_height $die_width $die_height]
 
 # routing tracks
 # M1 to M3 follow the cell grid, M2 with its seven tracks in each row
@@ -187,7 +193,7 @@ puts "slice: $bands reserved M6 bands"
 
 source $::env(FLOW_DIR)/scan_swap.tcl
 
-# utilization as placed
+# utilization at the floorplan, before repair and the clock tree
 set used_area $macro_area
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

@@ -17,7 +17,7 @@ set_voltage_domain -power VDD -ground VSS
 
 # core grid
 # M6 straps come in pairs, one pair in the free part of every band period,
-# splitting it into three equal gaps; M5 runs at the same period
+# splitting it into three equal gaps
 set m6_width 0.288
 set free_width [expr {$band_period - $band_width}]
 set m6_spacing [expr {($free_width - 2 * $m6_width) / 3}]
@@ -27,14 +27,18 @@ while {$free_centre - $m6_width - $m6_spacing / 2 < $core_y0} {
 }
 set m6_offset [expr {$free_centre - $m6_width - $m6_spacing / 2 - $core_y0}]
 
+# M5 runs at half the band period. At the full period the rows in the macro
+# channels, where the hold buffers of the macro inputs gather, reached a via
+# stack only every 6 um and read 1.1% of static drop against the 0.6% budget.
 set m5_width 0.120
-set m5_spacing [expr {$band_period / 2 - $m5_width}]
+set m5_pitch [expr {$band_period / 2}]
+set m5_spacing [expr {$m5_pitch / 2 - $m5_width}]
 
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
-  -pitch $band_period -offset [expr {$band_period / 4}]
+  -pitch $m5_pitch -offset [expr {$m5_pitch / 4}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
   -pitch $band_period -offset $m6_offset
 add_pdn_connect -grid core -layers {M1 M2}

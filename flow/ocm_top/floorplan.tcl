@@ -272,6 +272,33 @@ foreach row [list $south_row $north_row] {
 
 source $::env(FLOW_DIR)/scan_swap.tcl
 
+# entries of a pin mux
+# the registers that feed only the mux are its entries, and the select
+# registers, which drive a whole lane, are left to placement
+proc entry_registers {mux} {
+  set entries {}
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} {
+      continue
+    }
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 1} {
+      lappend entries [$driver getInst]
+    }
+  }
+  return $entries
+}
+
 # port registers
 # Every NoC pin has a register of its own, which is put in the spine's south
 # rows straight above the pin and fixed, so that the climb over the slice on
@@ -291,6 +318,9 @@ proc port_register {bterm} {
       }
       if {[$master isSequential]} {
         return $inst
+      }
+      if {!$input && [string match noc* [$bterm getName]] && ![regexp {^(BUF|INV)} [$master getName]]} {
+        return [concat [entry_registers $inst] [list $inst]]
       }
       if {![regexp {^(BUF|INV)} [$master getName]]} {
         return "NULL"
@@ -494,7 +524,7 @@ foreach triple $south_registers {
     [$pin_buffer findITerm A] connect $climb
     [$pin_buffer findITerm Y] connect $pin_wire
     $spine_buffer setDoNotTouch 1
-    lappend spine_cells [list $along $register $spine_buffer]
+    lappend spine_cells [list $along {*}$register $spine_buffer]
   }
   $pin_buffer setDoNotTouch 1
   $climb setDoNotTouch 1
