@@ -7,26 +7,49 @@ include scripts/checks.mk
 LEVELS_ALL := ocm_slice ocm_top
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all ci lock bench early signoff checks handoff clean
+# how far CI takes each level's layout: the slice to its final database, the
+# top to the last stage it has reached without a listed miss
+LAYOUT_CI := ocm_slice-final ocm_top-place
 
-all: $(foreach level,$(LEVELS_ALL),$(level)-place)
+.PHONY: all ci lock bench layout-ci early signoff signoff-run handoff pictures clean
+
+all: layout-gds
 
 lock:
 	signoff lock
 
-# sign-off of the sources at both levels
+# the sources at both levels, with mutants
 bench:
 	for level in $(LEVELS_ALL); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
 	done
 
+layout-ci: $(LAYOUT_CI)
+
 # constraints and taps of each placed level
-early: $(foreach level,$(LEVELS_ALL),$(BUILD)/$(level)/layout/place.def)
+early: $(foreach level,$(LEVELS_ALL),$(BUILD)/$(level)/layout/place.odb)
 	for level in $(LEVELS_ALL); do \
 	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/layout/place.def --out $(SIGNOFF_OUT)/$$level.early || exit 1; \
 	done
 
-ci: bench all early checks check-faults lec-layout
+ci: bench layout-ci early flow-gate checks check-faults lec-layout
+
+# every level to GDS, the whole sign-off of each, then the project's own checks
+signoff-run: layout-gds
+	for level in $(LEVELS_ALL); do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	exit $${status:-0}
+
+signoff: signoff-run
+	$(MAKE) ir-split checks
+
+handoff: $(foreach level,$(LEVELS_ALL),$(level)-handoff)
+
+# the layout picture in the README, scaled down from the layout tool's image
+pictures: $(BUILD)/ocm_top/layout/place.png
+	mkdir -p doc/images
+	convert $< -resize 800x doc/images/ocm_top.png
 
 clean:
 	rm -rf $(BUILD)/*

@@ -9,7 +9,7 @@ CHECK_FORMAT ?= odb
 PYTHON ?= python3
 
 # levels with a placed database, in build order
-CHECK_LEVELS := $(foreach level,ocm_slice ocm_top,$(if $(wildcard $(BUILD)/$(level)/layout/$(CHECK_STAGE).$(CHECK_FORMAT)),$(level)))
+CHECK_LEVELS = $(foreach level,ocm_slice ocm_top,$(if $(wildcard $(BUILD)/$(level)/layout/$(CHECK_STAGE).$(CHECK_FORMAT)),$(level)))
 
 # the LEF files that a DEF needs when it is read without its database
 CHECK_LEFS_CELLS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -17,8 +17,8 @@ CHECK_LEFS_CELLS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CHECK_LEFS_ocm_slice := $(CHECK_LEFS_CELLS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 CHECK_LEFS_ocm_top := $(CHECK_LEFS_CELLS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/ocm_slice/layout/abstract/ocm_slice.lef
 
-# latest database of a level, for the threshold mix
-last_database = $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/layout/,$(addsuffix .$(CHECK_FORMAT),place cts route final))))
+# latest database of a level before fill, which would count in the utilization
+last_database = $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/layout/,$(addsuffix .$(CHECK_FORMAT),place cts route))))
 
 # every check runs, and the target fails at the end if one of them failed
 # on a target that signoff/pending does not list
@@ -29,7 +29,7 @@ endef
 
 define level_checks
 	$(call run_check,$(1),$(CHECK_OUT)/$(1)_floorplan.log,\
-	  CHECK_DB=$(BUILD)/$(1)/layout/$(CHECK_STAGE).$(CHECK_FORMAT) CHECK_SETTINGS=flow/$(1)/settings.tcl \
+	  CHECK_DB=$(call last_database,$(1)) CHECK_SETTINGS=flow/$(1)/settings.tcl \
 	  CHECK_LEFS="$(CHECK_LEFS_$(1))" $(CHECK_RUN) scripts/check_floorplan.tcl) \
 	$(call run_check,$(1),$(CHECK_OUT)/$(1)_vt.log,\
 	  CHECK_DB=$(call last_database,$(1)) CHECK_LEFS="$(CHECK_LEFS_$(1))" $(CHECK_RUN) scripts/check_vt.tcl) \
@@ -84,6 +84,8 @@ check-faults:
 	  CHECK_DB=tests/cases/checks_vt_slvt_heavy.def CHECK_LEFS="$(CHECK_LEFS_CELLS)" $(CHECK_RUN) scripts/check_vt.tcl,vt_mix) \
 	$(call expect_failure,copies_folded,\
 	  $(PYTHON) scripts/check_copies.py tests/cases/checks_copies_folded.v,copies) \
+	$(call expect_failure,flow_negative_slack,\
+	  scripts/flow_gate.sh ocm_fault tests/cases/flow_gate,ocm_fault.flow_setup) \
 	$(routed_faults) \
 	if [ -n "$$failed" ]; then echo "FAIL check-faults:$$failed"; exit 1; fi; \
 	echo "PASS check-faults: every planted fault was caught"
@@ -227,3 +229,12 @@ define routed_faults
 	$(call expect_failure,reset_port,\
 	  $(call reset_x,ocm_slice,$(CHECK_OUT)/fault_reset/sim,$(subst rtl/ocm_slice.sv,$(CHECK_OUT)/fault_reset/ocm_slice.sv,$(call rtl_files,ocm_slice))),reset_x)
 endef
+
+# the layout flow's own bars in CI: router violations and slack of each level's last stage
+.PHONY: flow-gate
+flow-gate:
+	@failed=""; \
+	for level in ocm_slice ocm_top; do \
+	  scripts/flow_gate.sh $$level $(BUILD) || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL flow-gate:$$failed"; exit 1; fi
