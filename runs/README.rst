@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is a run that reached a stage and decided something. Slack is at SS with the
+grade (5% OCV, 4% aging on late data, 714 ps, 25 ps setup uncertainty) unless the row says
+otherwise. Layout figures before extraction are the layout tool's estimate. A record of each
+run, with the paths or report lines behind it, is in the file named in the first column.
+
+.. csv-table::
+   :header: "Record", "Commit", "Level", "Stage", "WNS ps", "TNS ps", "Hold ps", "Overflow", "DRC", "Cells", "Area um2"
+   :widths: 16, 10, 6, 10, 8, 8, 7, 9, 7, 7, 7
+
+   "slice_layout.rst, run 0", "c203079", "slice", "route", "+7.8 (estimate)", "0", "+2.0", "", "0", "76,030", "10,980"
+   "slice_layout.rst, run A", "c203079 and working tree", "slice", "route", "+21.4 (estimate)", "0", "+6.4", "", "0", "75,324", "10,930"
+   "slice_layout.rst, run D", "working tree before 9c80780", "slice", "final, extracted", "+31.0", "0", "+3.4", "0", "0", "76,878", "11,012"
+   "slice_layout.rst, sign-off 1", "working tree before 9c80780", "slice", "sign-off, run E", "+32.5", "", "-0.06", "", "0", "76,878", "11,012"
+   "slice_layout.rst, run F and G", "9c80780", "slice", "final, extracted", "+18.5", "0", "+4.2", "0", "0", "80,232", "11,106"
+   "slice_layout.rst, sign-off 2", "9c80780", "slice", "sign-off, run F", "+8.8", "0", "+3.6", "", "0", "80,232", "11,106"
+   "top_layout.rst, run 0", "c203079", "top", "place", "-875.6", "-256,600", "+9.9", "", "", "114,207", "18,058"
+   "top_layout.rst, run 2", "working tree before fe576d8", "top", "place", "-111.5", "-16,100", "+8.4", "", "", "111,139", "17,969"
+   "top_layout.rst, run 8 and 13", "5810666, ea31ab1", "top", "place", "-21.4", "-210", "+9.7", "", "", "110,319", "17,973"
+   "top_layout.rst, run 8", "5810666, ea31ab1", "top", "clock tree", "-168.9", "-5,800", "-40.3", "", "", "135,766", "20,324"
+   "top_layout.rst, run 8", "5810666, ea31ab1", "top", "global route", "-268", "-160,600", "-99", "0 over full, 52,580 edges over 75%", "", "", ""
+   "top_layout.rst, run 8", "5810666, ea31ab1", "top", "detailed route, stopped", "", "", "", "", "about 30,000", "", ""
+
+Slack is the worst setup and hold slack over SS and FF where the stage is extracted. TNS is in ps.
+Cell area is in um2, without fill and taps. A blank field was not measured in that run.
