@@ -16,6 +16,7 @@ run, with the paths or report lines behind it, is in the file named in the first
    "slice_layout.rst, sign-off 1", "working tree before 9c80780", "slice", "sign-off, run E", "+32.5", "", "-0.06", "", "0", "76,878", "11,012"
    "slice_layout.rst, run F and G", "9c80780", "slice", "final, extracted", "+18.5", "0", "+4.2", "0", "0", "80,232", "11,106"
    "slice_layout.rst, sign-off 2", "9c80780", "slice", "sign-off, run F", "+8.8", "0", "+3.6", "", "0", "80,232", "11,106"
+   "slice_signoff.rst", "9c80780", "slice", "sign-off, recorded, SIGNOFF PASS", "+8.8", "0", "+3.6", "", "0", "80,232", "11,106"
    "top_layout.rst, run 0", "c203079", "top", "place", "-875.6", "-256,600", "+9.9", "", "", "114,207", "18,058"
    "top_layout.rst, run 2", "working tree before fe576d8", "top", "place", "-111.5", "-16,100", "+8.4", "", "", "111,139", "17,969"
    "top_layout.rst, run 8 and 13", "5810666, ea31ab1", "top", "place", "-21.4", "-210", "+9.7", "", "", "110,319", "17,973"
