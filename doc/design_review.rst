@@ -39,7 +39,7 @@ check that covers it, or says that none does.
    "L4", "SELFTEST written again while a checker is armed: several checkers may be armed at once, and ``arm`` then shows only the newly selected one.", "low", "The interface states that arms are kept per checker and that software waits for ``arm`` = 0 before it selects another checker.", "listed, no test"
    "L5", "Responses are not checked again inside the block after the bank checker, so a fault in the output queue, response buffers or port output registers is not logged.", "low", "None. The initiator's own decode covers that path.", "listed, no test"
    "L6", "A port holding ``rsp_ready`` low stalls other ports' traffic through the shared response buffer of each slice whose head entry it owns.", "low", "None. It is not a deadlock, and the interface states it.", "order model, ``ocm_top_tb`` backpressure"
-   "L7", "The top's own logic synthesizes to 70,295 cells (commit c203079) against 36,000 planned, close to the limit of 72,000. Its cells set the spine, and the die is about 560 x 320 um, 1.75:1 against 2:1.", "medium", "The spine is computed from the top's cell area. The outline target is not met, and the top floorplan is being reworked.", "floorplan check (outline), listed"
+   "L7", "The top's own logic synthesizes to 70,295 cells (commit c203079) against 36,000 planned, close to the limit of 72,000. Its cells set the spine, and the die is 592.3 x 352.7 um, 1.68:1 (top run 8) against 2:1.", "medium", "The spine is computed from the top's cell area. The outline target is not met and stands in the pending list.", "floorplan check (outline), listed"
 
 The reviews also worked through and found sound head-of-line saturation near
 2.62 accesses a cycle, the order-queue argument that no two ports wait on each

@@ -2,8 +2,8 @@ Aegina-OCM integration notes
 ============================
 
 Aegina-OCM is delivered as one hard macro, ``ocm_top``, in the ASAP7 PDK. The
-top floorplan run at commit c203079 gives a die of 560.3 x 319.9 um, which
-will grow with the slice outline (estimate until the floorplan is final). It contains four instances of the hardened slice and is
+top floorplan of commit ea31ab1 gives a die of 592.3 x 352.7 um (not final,
+since the top is not routed yet). It contains four instances of the hardened slice and is
 designed to close at SS, 0.63 V and 100 C for a 714 ps core clock under the
 project's aging grade. The SoC connects four NoC ports from its safety-domain NoC, an
 APB4 slave, the fault line to its safety manager, two clocks, two resets and

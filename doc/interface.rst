@@ -65,7 +65,10 @@ until the port's first response.
 Every request accepted outside a core reset gets exactly one response, and a
 port's responses come in the order of its requests, whatever slices they
 concern. A port holds ``nocN_req_ready`` low while its order queue of 16
-entries is full, and while the core is in reset or initializing.
+entries is full, and while the core is in reset or initializing. Because
+ready is computed a cycle ahead, before the next valid is seen, it can also be
+low for one cycle while the port's skid holds a word and its head waits, even
+if no request was offered in the cycle before.
 
 Word format and code
 --------------------

@@ -331,8 +331,9 @@ floorplan script:
   slices on their way to the FCU, the west halves of the top's checkers, and
   control) at about 40 usable tracks per micron of M2, M4 and M6 in the
   cell-free column at the spine's centre, 36.8 um
-* the top's own cells at 62% utilization over the spine width left beside the
-  centre column and the log macros
+* the top's own cells, grown by 1.3 for repair, hold buffers, the clock tree
+  and scan as the slice's cells grew from synthesis to routing, at 60% density
+  over the spine width left beside the centre column and the log macros
 
 The top's own logic synthesizes to 70,295 cells with the slices as black boxes
 (commit c203079), about twice the planned 36,000. Its response buffers, port
@@ -354,16 +355,21 @@ choices:
    :header: "Dimension", "Sum", "Result (um)"
    :widths: 20, 55, 25
 
-   "width", "12.0 margin + 262.2 slice + 12.0 channel + 262.2 slice + 12.0 margin", "560.3"
-   "spine", "13,165 um\ :sup:`2` of cells / 0.62 / 451 um of width = 47.1, rounded up in the row pitch", "52.0"
-   "height", "2.8 margin + 132.3 slice + 52.0 spine + 132.3 slice + 0.5 margin", "319.9"
+   "width", "12.0 margin + 278.2 slice + 12.0 channel + 278.2 slice + 12.0 margin", "592.3"
+   "spine", "top cells x 1.3 / 0.60 over the spine width, rounded up in the row pitch", "68.6"
+   "height", "south margin + 140.3 slice + 68.6 spine + 140.3 slice + north margin", "352.7"
 
-These figures come from the top floorplan run of the layout flow at commit
-c203079, which placed slices of 262.2 x 132.3 um, and they change with the
-slice outline. The die is then about 560 x 320 um, an aspect ratio of 1.75, short of
-the 2:1 target, because the top's own cells take twice the planned area. The
-spine height is also to be checked against the global-route congestion map at
-the spine's centre.
+These figures come from the top floorplan of run 8 (commit ea31ab1), with the
+slice of commit 9c80780. The aspect ratio is 1.68, short of the 2:1 target,
+because the top's own cells take twice the planned area. It is listed as a
+miss in the pending list.
+
+Each NoC port register is fixed in the spine's south rows above its pin, with
+a buffer at each end of the climb over the bottom slice, so that the 320 ps
+port budgets leave the climb a whole cycle. The crossbar output registers are
+fixed in columns over the slice pins of their bits. The lanes are held to
+their halves by these fixed registers and not by placement regions, because a
+region acts as a fence that evicts the repair buffers.
 
 Layers
 ------
