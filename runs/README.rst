@@ -19,6 +19,7 @@ run, with the paths or report lines behind it, is in the file named in the first
    "slice_signoff.rst", "9c80780", "slice", "sign-off, recorded, SIGNOFF PASS", "+8.8", "0", "+3.6", "", "0", "80,232", "11,106"
    "top_layout.rst, run 0", "c203079", "top", "place", "-875.6", "-256,600", "+9.9", "", "", "114,207", "18,058"
    "top_layout.rst, run 2", "working tree before fe576d8", "top", "place", "-111.5", "-16,100", "+8.4", "", "", "111,139", "17,969"
+   "CI, make ci on a clean clone", "ce490b4", "top", "place", "-28.3", "-333", "+9.5", "", "", "110,324", ""
    "top_layout.rst, run 8 and 13", "5810666, ea31ab1", "top", "place", "-21.4", "-210", "+9.7", "", "", "110,319", "17,973"
    "top_layout.rst, run 8", "5810666, ea31ab1", "top", "clock tree", "-168.9", "-5,800", "-40.3", "", "", "135,766", "20,324"
    "top_layout.rst, run 8", "5810666, ea31ab1", "top", "global route", "-268", "-160,600", "-99", "0 over full, 52,580 edges over 75%", "", "", ""

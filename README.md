@@ -34,10 +34,10 @@ whole is not signed off. Figures come from the runs named in the last column, re
 | slice static IR drop | 0.6% | 0.588% | slice sign-off |
 | slice clock-pin slew, skew, latency | 60 ps, 60 ps, about 300 ps | 32.2 ps at TT (57.8 ps at SS), 28.8 ps, 238 ps | slice sign-off, slice run G |
 | slice outline and utilization | 2:1 at 62% | 278.2 x 140.3 um, 62.31% | slice sign-off |
-| top setup slack after placement | -36 ps or better (trial) | -21.4 ps | top run 8 |
+| top setup slack after placement | -36 ps or better (trial) | -28.3 ps (-21.4 ps in run 8) | CI run at commit ce490b4, top run 8 |
 | top setup and hold after the clock tree | at least 0 | -168.9 ps, -40.3 ps | top run 8 |
 | top outline | about 2:1 | 592.3 x 352.7 um, 1.68:1 | top run 8 |
-| SLVT share | at most 32% of instances | slice 8.6%, top 19.4% placed | slice run G, top run 8 |
+| SLVT share | at most 32% of instances | slice 8.6%, top 20.2% placed | slice run G, CI run at commit ce490b4 |
 | reserved M6 tracks empty | no wire or via | slice: none on 736 tracks | own check, slice run G |
 | clock trunks on M5 and above, pin access aside | all | slice: 223.6 um below M5 away from pins | own check, slice run G |
 | top IR drop, insertion delay, skew across levels | 2.4%, 650 ps, 120 ps | not measured | |
