@@ -24,6 +24,8 @@ run, with the paths or report lines behind it, is in the file named in the first
    "top_layout.rst, run 8", "5810666, ea31ab1", "top", "clock tree", "-168.9", "-5,800", "-40.3", "", "", "135,766", "20,324"
    "top_layout.rst, run 8", "5810666, ea31ab1", "top", "global route", "-268", "-160,600", "-99", "0 over full, 52,580 edges over 75%", "", "", ""
    "top_layout.rst, run 8", "5810666, ea31ab1", "top", "detailed route, stopped", "", "", "", "", "about 30,000", "", ""
+   "top_layout.rst, run 18", "patch on 5810666, not applied", "top", "place", "-92.1", "-3,600", "+9.4", "", "", "110,032", "17,926"
+   "top_layout.rst, run 18", "patch on 5810666, not applied", "top", "clock tree", "-104.4", "-17,800", "-43.2", "", "", "134,367", "20,200"
 
 Slack is the worst setup and hold slack over SS and FF where the stage is extracted. TNS is in ps.
 Cell area is in um2, without fill and taps. A blank field was not measured in that run.

@@ -74,3 +74,100 @@ Not done: routed timing at SS and FF, the DRC count and the checks on the routed
 Pictures: ``build/ocm_top/layout/run0/place.png`` (before), ``run2/place.png``, ``run8/place.png`` (= ``build/ocm_top/layout/place.png``), ``build/ocm_top/layout/cts.png`` (run 8 after the clock tree).
 
 Bench on the final RTL (run 8's): ``signoff run signoff/ocm_top.toml --only design,bench``, design 14 of 14, bench 16 of 16, 2,630 accesses per kcycle, idle read latency 10. 
+
+Runs 14 to 18: response output and port registers (RTL)
+-------------------------------------------------------
+
+
+Runs 14 to 18 read the same slice abstract as run 8, because the slice was being rebuilt at the time. Each was built by the make rules from its own synthesis. The runs marked s repeat the placement and clock tree of the run before them with a scan stitch that orders each half strip by clock gate (``runs/patches/scan_stitch_by_gate.patch``), which the committed flow does not have. The RTL of run 18 is ``runs/patches/top_run18_rtl.patch`` against commit 5810666. Neither patch is applied: run 18 clocks 65 ps better than run 8 after the tree but places at -92.1 ps against -21.4 ps, so the committed RTL stays at run 8's.
+
+.. csv-table::
+   :header: "Run", "Stage", "WNS (ps)", "TNS (ns)", "Hold (ps)", "SLVT", "Cells", "Cell area (um2)", "Die (um)", "Notes"
+
+   "14", "place", "-102.1", "-24.5", "+9.9", "9.7%", "115,903", "18,454", "592.3 x 352.7 (1.68:1)", "two output entries per port with a registered pin mux select per lane, port registers without a clock gate (RTL); pin mux and both entries fixed above each pin"
+   "14", "cts", "-100.0", "-43.3", "-30.1", "9.0%", "136,932", "20,422", "same", "23,550 hold buffers, stopped at the limit"
+   "15", "place", "-197.0", "-4.6", "+9.2", "14.3%", "111,043", "18,168", "same", "one select copy per 18 pins (RTL); worst a port register output left at 324 ps slew by repair"
+   "15", "cts", "-107.2", "-16.1", "-33.1", "12.3%", "137,082", "20,590", "same", "23,579 hold buffers, stopped at the limit"
+   "15s", "place", "-50.8", "-2.6", "-19.4", "12.1%", "110,568", "17,966", "same", "run 15, scan chains ordered by clock gate"
+   "15s", "cts", "-110.3", "-20.8", "+1.7", "14.0%", "116,301", "18,669", "same", "4,210 hold buffers"
+   "16", "place", "-39.3", "-2.3", "+9.0", "10.6%", "110,080", "17,952", "same", "response buffer gates enabled from the write pointer and the count, not from the slice's `rsp_valid` (RTL)"
+   "16", "cts", "-97.1", "-28.6", "-37.4", "8.2%", "135,395", "20,292", "same", "23,251 hold buffers, stopped at the limit"
+   "16s", "place", "-31.1", "-1.6", "-19.7", "11.6%", "109,540", "17,989", "same", "run 16, scan chains ordered by clock gate"
+   "16s", "cts", "-91.0", "-36.4", "+4.2", "10.0%", "118,029", "18,989", "same", "5,936 hold buffers"
+   "17", "place", "-78.0", "-5.2", "+8.9", "11.9%", "111,058", "18,101", "same", "full flag of the response buffer registered (RTL)"
+   "17", "cts", "-131.3", "-28.8", "-33.8", "12.4%", "136,444", "20,518", "same", "23,490 hold buffers, stopped at the limit"
+   "17s", "place", "-139.8", "-36.6", "-18.5", "16.0%", "121,092", "18,995", "same", "run 17, scan chains ordered by clock gate"
+   "17s", "cts", "-172.3", "-55.2", "+2.2", "12.6%", "119,260", "18,989", "same", "2,972 hold buffers"
+   "18", "place", "-92.1", "-3.6", "+9.4", "8.7%", "110,032", "17,926", "same", "free output entry loaded in every cycle, its gate enabled from the full flag and the write select (RTL); the RTL in the working tree"
+   "18", "cts", "-104.4", "-17.8", "-43.2", "8.4%", "134,367", "20,200", "same", "23,121 hold buffers, stopped at the limit"
+
+
+Per corner after the clock tree (placement parasitics, propagated clocks). Hold misses count endpoints, and scan hops are SI misses between registers behind different clock gates.
+
+.. csv-table::
+   :header: "Run", "SS setup (ps / ns)", "SS hold (ps / ns)", "SS hold misses", "FF setup (ps)", "FF hold (ps / ns)", "FF hold misses", "of them scan hops"
+
+   "8", "-176.2 / -6.12", "-42.7 / -5.37", "1,115", "+34.6", "-32.4 / -23.0", "3,880", "3,699"
+   "14", "-104.8 / -46.7", "-33.4 / -1.87", "639", "+54.4", "-27.5 / -20.2", "3,787", "3,623"
+   "15", "-108.5 / -18.4", "-35.4 / -0.75", "83", "+55.9", "-28.4 / -15.1", "3,792", "3,464"
+   "15s", "-116.2 / -19.3", "+7.4 / 0", "0", "+46.9", "-5.8 / -0.14", "85", "0"
+   "16", "-105.4 / -27.3", "-39.0 / -4.04", "853", "+53.1", "-29.4 / -19.8", "3,517", "3,267"
+   "16s", "-97.9 / -34.5", "+9.8 / 0", "0", "+54.9", "-4.4 / -0.09", "69", "0"
+   "17", "-127.1 / -29.9", "-35.6 / -5.29", "1,135", "+39.2", "-28.3 / -26.2", "4,129", "3,926"
+   "17s", "-161.4 / -51.4", "-0.2 / -0.0002", "2", "+19.7", "-7.5 / -0.21", "76", "11"
+   "18", "-104.6 / -20.6", "-48.8 / -0.99", "45", "+60.4", "-38.2 / -10.1", "2,929", "2,716"
+
+
+The worst SS hold in runs 14 to 18 is the APB address and write data pins into the bridge's held registers (``apb_paddr[10] -> u_bridge.hold_address[10]``, -33 to -49 ps), which hold repair left alone in run 8 as well.
+
+Response output
+~~~~~~~~~~~~~~~
+
+
+Every port now has two output entries that are presented in turn. The pin is driven by a 2:1 mux whose select is a register. The take (order queue head and the slice buffer's registered owner, less a registered full flag) moves the write select on, and the entry at the write select, which is free unless both are full, loads in every cycle through its own clock gate. ``rsp_ready`` reaches only the valid, full and read select registers and the copies of the read select. In run 17 the gates were still enabled by the take, which missed by 60.7 ps (``u_response.g_buffer[2].u_buffer.head_owner[3] -> u_response.g_port[3].g_entry[1].u_gate.u_icg/ENA``) because these gates are clocked ahead of their entries too. With the enable from the full flag and the write select, run 18 has +235.1 ps there. The response buffers also lost their last late enable: an entry at the write pointer loads in every cycle while the buffer has room, so its gate no longer waits for the slice's ``rsp_valid`` across the boundary (run 15 had ``u_slice3/rsp_valid -> u_response.g_buffer[3].u_buffer.g_entry[5].u_gate.u_icg/ENA`` at -108.5 ps, run 16 had the count decode at -0.7 ps, and with a registered full flag runs 17 and 18 have +24.9 and +68.5 ps).
+
+The gate paths of run 8 are gone, but the ready pin still misses by about the same amount as before, now at the select copies:
+
+::
+
+    run 8   -176.2  noc1_rsp_ready -> u_response.g_port[1].u_skid_gate.u_icg/ENA
+    run 8   -165.4  noc1_rsp_ready -> u_response.g_port[1].u_output_gate.u_icg/ENA
+    run 15  -101.8  noc1_rsp_ready -> u_response.g_port[1].group_read_select[14]/D
+    run 16  -105.4  noc2_rsp_ready -> u_response.g_port[2].group_read_select[*]/D   (62 ends miss)
+    run 17  -127.1  u_response.g_port[0].group_read_select[0]/QN -> noc0_rsp_data[*]
+    run 18  -104.6  noc1_rsp_ready -> u_response.g_port[1].group_read_select[*]/D   (60 ends miss)
+
+
+Run 15's path shows where the time goes. The input delay is counted from the late reference (466.4 ps), the copy is clocked at 398.2 ps, and the climb takes 145 ps, so about 140 ps are left for the 250 um from the ready pin at the centre to a copy beside the far lane.
+
+::
+
+
+    ::
+
+                          320.0  786.4 v input external delay
+         2    2.0   16.8  105.4  931.0 v noc_spine_buffer_1226/Y (BUFx6f_ASAP7_75t_L)
+         3    3.2   20.3   30.9  962.0 v _078804_/Y (AO21x2_ASAP7_75t_SL)
+                                           (six buffers, 181 ps)
+         1    0.6   14.7   30.3 1173.9 v _088236_/Y (AO32x1_ASAP7_75t_SL)
+                                1072.1   data required time
+                                 -101.8   slack (VIOLATED)
+
+
+A select must change in the cycle after every take, and the pins of one port run along the whole south edge. Either the ready pin reaches a register beside each group of pins in its own cycle (the D side above), or a register near the ready pin drives every select within the 320 ps output budget (run 14's copy per lane took 222 ps for its 72 muxes, -97 to -105 ps). The two budgets together fall about 160 ps short of the estimated wire from the centre to the far lanes. One copy per 18 pins moved the select-to-pin paths from -105 ps (run 14) to -58 to -76 ps (runs 15, 16 and 18), and the D side stayed between -76 and -124 ps. Run 17 shows how much the same structure moves between placements (about 30 ps). No register arrangement behind the present port budget and climb closes this. It needs the climb and the ready and select nets priced and routed on M7 (placement prices them on the average layer), stronger climb buffers, or a change to the ``rsp_ready`` budget.
+
+Port registers and scan hops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+
+The port registers now load in every cycle on the plain tree. In run 15 ``g_port[1].u_port_stage.input_data[115]`` is clocked at 459.0 ps against 460.6 ps for ``input_valid``. In run 8 they were 468.7 and 465.3 ps after the tree, so the 230 ps difference and the -178 ps hold miss of run 8 appeared only after global routing, which runs 14 to 18 did not reach. That miss is not checked.
+
+Before hold repair the tree stage found 11,757 to 13,086 hold ends in runs 14 to 18 and 12,991 in run 8, and repair stopped at its buffer limit in every one. At FF, 2,929 to 4,129 ends still miss, and 2,716 to 3,926 of them are scan hops between registers behind different gates (the six entries of each response buffer, the two skid entries and the head of each port stage). Removing the port register gate did not change that count, because those hops come from the stitch and not from the port registers.
+
+Ordering each half strip of a chain by clock gate (runs 15s, 16s and 17s) left 780 to 1,238 ends for repair, which then needed 2,972 to 5,936 buffers instead of about 23,500. SS hold closed (run 17s misses by 0.2 ps at two ends) and FF hold ended at -4.4 to -7.5 ps with 69 to 85 misses, of which at most 11 are scan hops. Chains keep their length and their ends. That order is a change to the shared scan stitch and is not in the flow. Setup moved by up to 60 ps between these placements (run 17s placed every class of path worse, the crossbar checkers at -158 ps against -90 to -97 ps elsewhere), so single runs do not separate changes smaller than that.
+
+Not run
+~~~~~~~
+
+
+Global and detailed routing (setup is not near closure), routed timing, the scan shift simulation with the gate-ordered chains, and sign-off beyond ``--only design,bench`` were not run. The bench passed on the RTL of every run: ``signoff run signoff/ocm_top.toml --only design,bench`` gave design 14 of 14, bench 16 of 16, 2,630 accesses per kcycle and an idle read latency of 10, and the same again on the run 18 RTL with the testbench as changed at 13:58. The equivalence job of each run's synthesized netlist ended EQUIVALENT, exit 0.
