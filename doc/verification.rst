@@ -81,10 +81,10 @@ and the registers. Every log record is read back over APB and compared.
 
    "workload", "sustained uniform traffic on four ports with ``rsp_ready`` high. Prints ``accesses_per_kcycle`` and the activity window."
    "latency", "uncontended reads and writes from every port. Prints ``idle_read_latency``."
-   "inject", "single errors at every bit position of every lane, double errors in data and check bits, a single error in lane 0 with a double in lane 2, each written through a port in bursts within the event capacity, then read. Correction, write-back, the ordered log, ``rsp_error`` and ``fault``."
+   "inject", "single errors at every bit position of every lane, double errors in data and check bits, a single error in lane 0 with a double in lane 2, each written through a port in bursts within the event capacity, then read. Then one word in every bank, each lane holding a data bit and a check bit outside that bit's column. The syndrome is one bit from a column, and across the banks every data column is tried once. Correction, write-back, the ordered log, ``rsp_error`` and ``fault``."
    "overflow", "four ports at once overrunning the 32-entry queue, spaced writes filling the log, LOST, FAULT and the log after a drain"
    "selftest", "self-test of all 28 checkers, a checker armed with no traffic, a real double error at an armed bank and hop checker, a single error at an armed bank checker (corrected, not written back)"
-   "scrub", "planted errors found and written back by the scrubber, the reset interval, a long and a short interval, scrub disabled"
+   "scrub", "planted errors found and written back by the scrubber, the reset interval, two reads of one bank 8,200 or 8,201 cycles apart at an interval of 8,200, a long and a short interval, scrub disabled"
    "addr_error", "out-of-range requests from every port, answered in order with no access"
    "backpressure", "``rsp_ready`` held low on one port for long stretches"
    "reset_core", "core reset in mid-traffic, STATUS during the reset, an APB access that waits for it, and a core reset in each ``pclk`` cycle of a read, a write and a log read"

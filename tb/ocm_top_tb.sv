@@ -1077,8 +1077,46 @@ module ocm_top_tb;
     for (int first = 0; first < cases.size(); first += burst) begin
       inject_burst(first, (cases.size() - first < burst) ? cases.size() - first : burst, cases, words);
     end
+    near_column_doubles(words);
     check_empty_log();
     reg_expect(REG_LOST, 0, '1);
+  endtask
+
+  // A data bit with a check bit outside its column gives a syndrome one bit away from that column, which a
+  // corrector must not take for a single error. Over the sixteen banks every data column is used once.
+  task automatic near_column_doubles(int words[$]);
+    noc_request request;
+    int targets[$];
+    for (int index = 0; index < SLICES * BANKS; index++) begin
+      word_t bad;
+      int word;
+      bad = test_random.codeword();
+      for (int lane = 0; lane < LANES; lane++) begin
+        int column;
+        int check;
+        logic [7:0] code;
+        column = (4 * index + lane + 23) % DATA_BITS;
+        code = hsiao_column(column);
+        check = (index / SLICES + lane) % CHECK_BITS;
+        while (code[check]) begin
+          check = (check + 1) % CHECK_BITS;
+        end
+        bad = flip(flip(bad, lane, column), lane, DATA_BITS + check);
+      end
+      do begin
+        word = word_at(index % SLICES, index / SLICES, test_random.below(ROWS));
+      end while (used(word, words) || used(word, targets));
+      targets.push_back(word);
+      write_word(index % PORTS, word, bad);
+    end
+    foreach (targets[i]) begin
+      read_word((i + 1) % PORTS, targets[i], request);
+    end
+    repeat (20) @(posedge clk);
+    check_fault_state();
+    drain_log(-1, 1);
+    clear_fault();
+    check_fault_state();
   endtask
 
   // event queue and log overflow
@@ -1281,13 +1319,18 @@ module ocm_top_tb;
     int words[$];
     word_t values[$];
     log_record spaced[3];
+    log_record long_first;
+    log_record long_second;
     logic [31:0] count;
     int interval;
+    longint due;
     power_on(0);
-    words = '{word_at(2, 0, 0), word_at(2, 0, 1), word_at(2, 0, 2), word_at(1, 2, 3), word_at(1, 2, 4)};
+    words = '{word_at(2, 0, 0), word_at(2, 0, 1), word_at(2, 0, 2), word_at(1, 2, 3), word_at(1, 2, 4),
+              word_at(0, 1, 2), word_at(0, 1, 3)};
     values = '{flip(test_random.codeword(), 1, 12), flip(test_random.codeword(), 2, 66),
                flip(test_random.codeword(), 0, 33), flip(test_random.codeword(), 3, 40),
-               flip(test_random.codeword(), 0, 70)};
+               flip(test_random.codeword(), 0, 70), flip(test_random.codeword(), 2, 7),
+               flip(test_random.codeword(), 1, 68)};
 
     // one word in every bank, rows spread over the row bits
     for (int bank = 0; bank < SLICES * BANKS; bank++) begin
@@ -1309,6 +1352,7 @@ module ocm_top_tb;
       spaced[index] = expect_scrub(words[index], values[index], cycle, 1);
     end
     spaced[2].optional = 1;
+    long_first = expect_scrub(words[5], values[5], cycle, 1);
     reg_write(REG_SCRUB, SCRUB_RESET | 32'h1);
     repeat (700) @(posedge clk);
     reg_write(REG_SCRUB, SCRUB_RESET);
@@ -1324,9 +1368,36 @@ module ocm_top_tb;
       void'(expect_scrub(words[2], values[2], cycle, 1));
     end
 
+    // an interval past 8192 cycles, counted from the read of row 2
+    // The interval is written before the enable, because a bank due under the old interval may read once
+    // in the cycle of a write that enables scrubbing and changes the interval together.
+    void'(expect_scrub(words[3], values[3], cycle, 1));
+    long_second = expect_scrub(words[6], values[6], cycle, 1);
+    interval = 8200;
+    reg_write(REG_SCRUB, 32'(interval << 16));
+    reg_write(REG_SCRUB, 32'(interval << 16) | 32'h1);
+    due = long_first.matched ? fcu.stamp_to_cycle(long_first.stamp) + interval + 40 : cycle + interval + 40;
+    while (cycle < due) begin
+      @(posedge clk);
+    end
+    reg_write(REG_SCRUB, 32'(interval << 16));
+    repeat (20) @(posedge clk);
+    drain_log(-1);
+    if (long_first.matched && long_second.matched) begin
+      $display("scrub reads of one bank %0d cycles apart at an interval of %0d", long_second.stamp - long_first.stamp,
+        interval);
+      if (long_second.stamp - long_first.stamp < interval || long_second.stamp - long_first.stamp > interval + 1) begin
+        fail($sformatf("scrub reads of one bank %0d cycles apart at an interval of %0d",
+          long_second.stamp - long_first.stamp, interval));
+      end
+    end
+    check_fault_state();
+
     // a long interval stops the scrubber after at most one more read a bank
-    for (int index = 3; index < words.size() - 1; index++) begin
-      void'(expect_scrub(words[index], values[index], cycle, 1));
+    for (int index = 4; index < words.size() - 1; index++) begin
+      if (index != 5 && index != 6) begin
+        void'(expect_scrub(words[index], values[index], cycle, 1));
+      end
     end
     reg_write(REG_SCRUB, 32'hFFFF_0001);
     repeat (1000) @(posedge clk);
