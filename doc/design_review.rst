@@ -5,7 +5,7 @@ The architecture went through two reviews before design work, each against
 the requirements and the architecture alone. Each finding is a failing case
 worked through step by step. Findings R1 to R10 come from the first review and
 S1 to S5 from the second. Rows M1 to M4 are failing cases that the protocol
-models found, and rows L1 to L7 are weaknesses found later in the benches,
+models found, and rows L1 to L8 are weaknesses found later in the benches,
 mutants and first layouts. These later rows have not been through a review.
 Every fix is part of the specification, and the last column names the run or
 check that covers it, or says that none does.
@@ -40,6 +40,7 @@ check that covers it, or says that none does.
    "L5", "Responses are not checked again inside the block after the bank checker, so a fault in the output queue, response buffers or port output registers is not logged.", "low", "None. The initiator's own decode covers that path.", "listed, no test"
    "L6", "A port holding ``rsp_ready`` low stalls other ports' traffic through the shared response buffer of each slice whose head entry it owns.", "low", "None. It is not a deadlock, and the interface states it.", "order model, ``ocm_top_tb`` backpressure"
    "L7", "The top's own logic synthesizes to 70,295 cells (commit c203079) against 36,000 planned, close to the limit of 72,000. Its cells set the spine, and the die is 592.3 x 352.7 um, 1.68:1 (top run 8) against 2:1.", "medium", "The spine is computed from the top's cell area. The outline target is not met and stands in the pending list.", "floorplan check (outline), listed"
+   "L8", "One SCRUB write that both enables scrubbing and lengthens the interval: a bank that was due under the old interval reads once at once, because its due flag is a cycle behind the interval (a read 1,169 cycles after the last one at an interval of 65,535). The specification asks for at least the interval.", "low", "Open. The RTL is unchanged at the slice's sign-off. Software can write the interval before the enable.", "``ocm_top_tb`` scrub (writes the interval first, and accepts one early read a bank)"
 
 The reviews also worked through and found sound head-of-line saturation near
 2.62 accesses a cycle, the order-queue argument that no two ports wait on each

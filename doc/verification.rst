@@ -249,17 +249,15 @@ into ``build/checks/``.
 Not yet run
 -----------
 
-The following are required and have not been run. Each fails the sign-off
-until it has.
+The slice has passed its whole sign-off run, which includes gate-level
+simulation of its bench on the synthesized and routed netlists, coverage and
+mutants (the run record *Slice sign-off*). The top has passed coverage and mutants
+on its own (the run record *Bench and mutant runs*). The scan shift simulation, the four-state
+reset simulation, and the checks of clock trunk layers, M6 bands, clock-pin
+slew, skew, insertion delay and the split IR budget exist
+(``scripts/checks.mk``) and have run on the slice. The following have not run:
 
-* gate-level simulation of the benches on the synthesized and routed netlists
-* coverage
-* mutants of the top bench recorded at a commit
-* a scan shift simulation through every chain (no script yet)
-* a short four-state simulation in which no control output is unknown after
-  reset (no script yet)
+* any check on a routed top: its gate-level simulation, scan shift
+  simulation, clock and IR checks and its whole sign-off run, because the top
+  is not routed
 * flat timing across the hierarchy (no script yet)
-* the scripts for clock trunk layers on the routed layout, clock-pin slew at
-  every corner and mode, skew and insertion delay, and the split IR budget
-  (none written yet)
-* a full sign-off run of either level

@@ -36,3 +36,13 @@ read came 65,217 cycles after the new interval of 2 was written).
 
 Mutants with the scrub run left out, on the RTL before commit 78a8ced: 28 of 30 and 16 of
 20 caught.
+
+The top mutants at the RTL of commit 5810666 with the bench before commit ef52e6c: 28 of
+30 and 18 of 20. Survivors 1 (a scrub interval counter bit that only intervals of 8,192 and
+more reach) and 29 (a corrector compare that misfires only on one double-error syndrome of
+one lane) got directed checks in the inject and scrub runs (commit ef52e6c): 30 of 30 and
+18 of 20 after. Survivors 91 and 92 cannot be seen at the ports. 91 changes
+``log_read_pending`` only in the second cycle of a core reset, whose minimum is 40 cycles.
+92 stops a register that holds the injected bit from loading, and the checker compares
+against the same register, which is design review L1 (an induction proof of the checker
+against its mutant passed).

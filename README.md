@@ -29,7 +29,7 @@ whole is not signed off. Figures come from the runs named in the last column, re
 | idle read latency, top | at most 12 cycles | 10 | top bench latency, commit 47d1e07 |
 | idle read latency, slice | at most 6 cycles | 6 | slice sign-off, commit 9c80780 |
 | mutants caught, slice bench | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `runs/bench.rst`, commit d6688d8 |
-| mutants caught, top bench | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants, commit 5810666 |
+| mutants caught, top bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off mutants, RTL of 5810666, bench of ef52e6c |
 | slice setup and hold slack, every mode at SS and FF | at least 0 | +8.8 ps, +3.6 ps | slice sign-off |
 | slice static IR drop | 0.6% | 0.588% | slice sign-off |
 | slice clock-pin slew, skew, latency | 60 ps, 60 ps, about 300 ps | 32.2 ps at TT (57.8 ps at SS), 28.8 ps, 238 ps | slice sign-off, slice run G |
@@ -52,7 +52,7 @@ the project's own checks with their planted faults.
 
 Open, each listed in `signoff/pending` with its figure: the top's clock tree, routing and
 sign-off; clock trunks below M5 in the slice; the top outline. Weaknesses without a fix are
-in `doc/design_review.rst` (rows L1 to L7). The RTL is not frozen yet.
+in `doc/design_review.rst` (rows L1 to L8). The RTL is not frozen yet.
 
 ## Building and testing
 
