@@ -23,3 +23,8 @@ sign-off of the top (399 s).
 The top was placed there at -28.3 ps, against -21.4 ps in top run 8. The flow scripts
 that the slice's sign-off work changed (commit 9c80780) also run at the top: a buffer at
 every input port and repair of the scan enable tree.
+
+A second run on a fresh clone of commit 1ef27a4, with the strengthened top bench, passed
+in about 25 minutes (14:36 to 15:01) with the same figures: slice final +18.5 ps and hold
++4.2 ps with no router violation, top placed at -28.3 ps and hold +9.5 ps, the outline and
+the placed setup slack of the top pending. Its top mutants took 594 s.
