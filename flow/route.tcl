@@ -15,6 +15,7 @@ foreach net [[ord::get_db_block] getNets] {
     lappend trunk_nets [$net getName]
   }
 }
+set route_options {}
 if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
   source $::env(ROUTE_HOOK)
 }
@@ -35,12 +36,24 @@ save_stage global_route
 
 # wires
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+detailed_route {*}$route_options -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $reports/route_drc.rpt
 set drc_report [open $reports/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $drc_report]]
 close $drc_report
 puts "route: $violations router violations"
+
+# signal nets with two or more pins and no wire at all
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "route: $unrouted unrouted nets"
 
 save_stage route
 write_def $out/route.def

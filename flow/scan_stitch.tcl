@@ -59,6 +59,32 @@ proc sort_by_x {flops} {
   return $sorted
 }
 
+# the clock net that a flop hangs on: a clock gate's output or the root
+proc gate_key {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return root
+  }
+  return [[$driver getInst] getName]
+}
+
+# flops behind one clock gate stay together, in their order along the strip,
+# so that a scan hop seldom runs between registers that the tree clocks apart
+proc by_gate {order} {
+  if {![info exists ::scan_order_by_gate] || !$::scan_order_by_gate} {
+    return $order
+  }
+  set groups [dict create]
+  foreach flop $order {
+    dict lappend groups [gate_key $flop] $flop
+  }
+  return [concat {*}[dict values $groups]]
+}
+
 # flops by clock
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -88,8 +114,8 @@ dict for {clock ports} $scan_chains {
     set last [expr {($chain + 1) * $count / $chains - 1}]
     set strip [lrange $flops $first $last]
     set half [expr {[llength $strip] / 2}]
-    set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $bin_height 1] \
-      [serpentine [lrange $strip $half end] $bin_height 0]]
+    set order [concat [by_gate [serpentine [lrange $strip 0 [expr {$half - 1}]] $bin_height 1]] \
+      [by_gate [serpentine [lrange $strip $half end] $bin_height 0]]]
 
     # a chain must not end on a synchronizer, whose first stage would then
     # drive the scan output straight from the crossing

@@ -532,19 +532,111 @@ foreach triple $south_registers {
   incr index
 }
 
-# port registers and climb buffers above their pins, pin buffers in the
-# south margin below
-set rows [free_rows $spine_y0 $spine_y1]
-foreach cells $spine_cells {
-  set target [expr {[lindex $cells 0] - [[[lindex $cells 1] getMaster] getWidth] / 2}]
-  place_near rows [lrange $cells 1 end] [expr {$target / $site_step * $site_step}]
+# cells in pin order over a few rows
+# Each group of cells goes into the row where it lands nearest its target,
+# never left of the cells already in that row, so that every row keeps the
+# pin order and a climb leaves its cell about where it reaches it. Over a
+# slice a climb has M7 alone, so climbs that swap places at either end
+# would have to cross where the router finds no other layer. The rows are
+# filled to about two thirds so that the groups do not drift along.
+proc place_in_order {rows_name groups} {
+  upvar $rows_name rows
+  set step [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  set demand 0
+  set first ""
+  foreach group $groups {
+    lassign $group target cells
+    foreach inst $cells {
+      incr demand [[$inst getMaster] getWidth]
+    }
+    if {$first eq ""} {
+      set first $target
+    }
+    set last $target
+  }
+  set span [expr {max($last - $first, 1)}]
+
+  # the west and east rows at one height are one row here, and rows that
+  # reach only beside a slice are left out
+  set orients [dict create]
+  set heights [dict create]
+  foreach row $rows {
+    lassign $row y orient stretches
+    dict set orients $y $orient
+    dict lappend heights $y {*}$stretches
+  }
+  set rows {}
+  foreach y [lsort -integer [dict keys $heights]] {
+    set stretches [lsort -integer -index 0 [dict get $heights $y]]
+    set free 0
+    foreach stretch $stretches {
+      incr free [expr {[lindex $stretch 1] - [lindex $stretch 0]}]
+    }
+    if {$free >= $span / 2} {
+      lappend rows [list $y [dict get $orients $y] $stretches]
+    }
+  }
+  set count [expr {min([llength $rows], int(ceil(1.5 * $demand / $span)))}]
+  set cursors [lrepeat $count 0]
+  set drift 0
+  foreach group $groups {
+    lassign $group target cells
+    set width 0
+    foreach inst $cells {
+      incr width [[$inst getMaster] getWidth]
+    }
+    set best ""
+    for {set index 0} {$index < $count} {incr index} {
+      set x [expr {max($target, [lindex $cursors $index])}]
+      set x [expr {($x + $step - 1) / $step * $step}]
+      foreach stretch [lindex $rows $index 2] {
+        lassign $stretch x0 x1
+        if {$x1 - max($x, $x0) >= $width} {
+          set x [expr {max($x, $x0)}]
+          break
+        }
+      }
+      if {$best eq "" || $x - $target < [lindex $best 1] - $target} {
+        set best [list $index $x]
+      }
+    }
+    lassign $best index x
+    set drift [expr {max($drift, $x - $target)}]
+    lassign [lindex $rows $index] y orient
+    foreach inst $cells {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr x [[$inst getMaster] getWidth]
+    }
+    lset cursors $index $x
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  puts [format "top: %d groups over %d rows, at most %.2f um right of their target" \
+    [llength $groups] $count [expr {double($drift) / $dbu}]]
 }
+
+# port registers and climb buffers above their pins, pin buffers in the
+# south margin below; the cell that the climb reaches stands over the pin
+set groups {}
+foreach cells $spine_cells {
+  set width 0
+  foreach inst [lrange $cells 1 end] {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set target [expr {[lindex $cells 0] - $width + [[[lindex $cells end] getMaster] getWidth] / 2}]
+  lappend groups [list [expr {$target / $site_step * $site_step}] [lrange $cells 1 end]]
+}
+set rows [free_rows $spine_y0 $spine_y1]
+place_in_order rows [lsort -integer -index 0 $groups]
 puts "top: [llength $spine_cells] NoC port registers in the spine's south rows"
-set rows [free_rows 0 $south_row]
+set groups {}
 foreach cells $pin_cells {
   set target [expr {[lindex $cells 0] - [$port_buffer getWidth] / 2}]
-  place_near rows [lrange $cells 1 end] [expr {$target / $site_step * $site_step}]
+  lappend groups [list [expr {$target / $site_step * $site_step}] [lrange $cells 1 end]]
 }
+set rows [free_rows 0 $south_row]
+place_in_order rows [lsort -integer -index 0 $groups]
 puts "top: [llength $pin_cells] NoC pin buffers in the south margin"
 
 # crossbar output registers

@@ -11,6 +11,10 @@ set scan_chains [dict create \
   clk {40 41 42 43 44 45 46 47 48 49 50 51 52 53 54} \
   pclk {55}]
 set max_chain_flops 1500
+
+# scan hops between registers behind different clock gates each need hold
+# buffers at the fast corner, several thousand at the top's wide gates
+set scan_order_by_gate 1
 set sync_pattern *_sync.meta*
 
 # clock tree
