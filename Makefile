@@ -8,8 +8,8 @@ LEVELS_ALL := ocm_slice ocm_top
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # how far CI takes each level's layout: the slice to its final database, the
-# top to the last stage it has reached without a listed miss
-LAYOUT_CI := ocm_slice-final ocm_top-place
+# top through detailed routing
+LAYOUT_CI := ocm_slice-final ocm_top-route
 
 .PHONY: all ci lock bench layout-ci early signoff signoff-run handoff pictures clean
 

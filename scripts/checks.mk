@@ -86,6 +86,8 @@ check-faults:
 	  $(PYTHON) scripts/check_copies.py tests/cases/checks_copies_folded.v,copies) \
 	$(call expect_failure,flow_negative_slack,\
 	  scripts/flow_gate.sh ocm_fault tests/cases/flow_gate,ocm_fault.flow_setup) \
+	$(call expect_failure,flow_unrouted_net,\
+	  scripts/flow_gate.sh ocm_unrouted tests/cases/flow_gate,ocm_unrouted.flow_unrouted) \
 	$(routed_faults) \
 	if [ -n "$$failed" ]; then echo "FAIL check-faults:$$failed"; exit 1; fi; \
 	echo "PASS check-faults: every planted fault was caught"
@@ -147,6 +149,20 @@ clock-tree:
 	    $(TREE_$(level)) CHECK_CORNER=$(corner) $(CLOCK_ENV) $(CHECK_RUN) scripts/check_clock_tree.tcl))) \
 	$(call finish,clock-tree)
 
+# setup and hold of the top flat, with each slice's netlist and parasitics,
+# at the slow and fast corners in both modes
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(CHECK_OUT)
+	@failed=""; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+	  $(call routed_check,ocm_top,$(CHECK_OUT)/ocm_top_flat_$(corner)_$(mode).log,\
+	    $(TREE_ocm_top) CHECK_CORNER=$(corner) CHECK_MODE=$(mode) CHECK_REPORTS=$(CHECK_OUT)/flat \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_RUN) scripts/flat_timing.tcl))) \
+	if [ -n "$$failed" ]; then echo "FAIL flat-timing:$$failed"; exit 1; fi; echo "PASS flat-timing"
+
 # reads the sign-off reports, so it runs after the sign-off command
 IR_REPORTS ?= $(BUILD)/signoff
 ir-split:
@@ -189,7 +205,7 @@ reset-x:
 	  $(call reset_x,$(level),$(CHECK_OUT)/reset_$(level),$(call rtl_files,$(level))))) \
 	$(call finish,reset-x)
 
-signoff: clock-routing clock-slew clock-tree scan-shift reset-x
+signoff: clock-routing clock-slew clock-tree flat-timing scan-shift reset-x
 
 # planted faults of the routed checks, on scratch copies of the slice
 ROUTED_FAULT_SOURCE = $(call routed_database,ocm_slice)
@@ -219,6 +235,12 @@ define routed_faults
 	  $(CHECK_RUN) scripts/check_clock_slew.tcl > $(CHECK_OUT)/plant_parasitics.log 2>&1; \
 	$(call spef_fault,heavy_leaf,'clknet_leaf_*' 40 1,scripts/check_clock_slew.tcl,clock_slew) \
 	$(call spef_fault,slow_leaf,'clknet_leaf_*' 1 200,scripts/check_clock_tree.tcl,skew_clk) \
+	$(PYTHON) tests/cases/spef_fault.py $(BUILD)/ocm_slice/layout/final.spef $(CHECK_OUT)/fault_slow_data.spef \
+	  '*rsp_data*' 40 200 > $(CHECK_OUT)/plant_slow_data.log 2>&1 || { echo "FAIL fault slow_data: not planted"; failed="$$failed slow_data"; }; \
+	$(call expect_failure,slow_data,\
+	  CHECK_FLAT=ocm_slice CHECK_NETLISTS=$(BUILD)/ocm_slice/layout/final.v CHECK_SPEFS="- $(CHECK_OUT)/fault_slow_data.spef" \
+	  CHECK_CORNER=SS CHECK_MODE=func CHECK_REPORTS=$(CHECK_OUT)/fault_flat PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(CHECK_RUN) scripts/flat_timing.tcl,flat_setup_ss_func) \
 	$(call expect_failure,ir_over,$(PYTHON) scripts/check_ir_split.py tests/cases/ir_split_over,ir_split) \
 	$(call expect_failure,ir_missing,$(PYTHON) scripts/check_ir_split.py tests/cases/ir_split_missing,ir_split) \
 	mkdir -p $(CHECK_OUT)/fault_scan && \

@@ -1,7 +1,8 @@
 #!/bin/sh
 # holds a level's last layout stage to the CI bars: no router violation,
-# no negative setup or hold slack, unless signoff/pending lists the miss as
-# LEVEL.flow_drc, LEVEL.flow_setup or LEVEL.flow_hold
+# no unrouted net, no negative setup or hold slack, unless signoff/pending
+# lists the miss as LEVEL.flow_drc, LEVEL.flow_unrouted, LEVEL.flow_setup or
+# LEVEL.flow_hold
 level=$1
 build=${2:-build}
 dir=$build/$level/layout
@@ -33,6 +34,11 @@ if [ "$stage" = final ] || [ "$stage" = route ]; then
     echo "FAIL $level: no router violation count in $dir/route.log"
     exit 1
   fi
+  unrouted=$(sed -n 's/^route: \([0-9]*\) unrouted nets$/\1/p' "$dir/route.log" | tail -1)
+  if [ -z "$unrouted" ]; then
+    echo "FAIL $level: no unrouted net count in $dir/route.log"
+    exit 1
+  fi
 fi
 
 status=0
@@ -54,5 +60,6 @@ report flow_setup "stage $stage, wns $setup ps" "$(awk -v value="$setup" 'BEGIN 
 report flow_hold "stage $stage, hold wns $hold ps" "$(awk -v value="$hold" 'BEGIN {print (value < 0) ? 1 : 0}')"
 if [ "$violations" != none ]; then
   report flow_drc "$violations router violations" "$(awk -v value="$violations" 'BEGIN {print (value > 0) ? 1 : 0}')"
+  report flow_unrouted "$unrouted unrouted nets" "$(awk -v value="$unrouted" 'BEGIN {print (value > 0) ? 1 : 0}')"
 fi
 exit $status
