@@ -30,7 +30,6 @@ module ocm_port_stage
 
   localparam int ENTRY_BITS = 2 + WORD_ADDR_BITS + WORD_BITS;
 
-  logic                      input_clk;
   logic                      input_valid;
   logic                      input_write;
   logic [31:5]               input_address;
@@ -67,19 +66,12 @@ module ocm_port_stage
 
   // port register
   // Every request pin goes straight into this register and all decoding follows it, so that
-  // the 320 ps input budget and the climb from the pins only have to reach a flop.
+  // the 320 ps input budget and the climb from the pins only have to reach a flop. It loads
+  // in every cycle and has no clock gate, because a gate here is clocked well ahead of the
+  // registers beside it and the pins then miss hold. A word taken while ready is low is never
+  // used, because a transfer also needs the registered ready.
   always_ff @(posedge clk) begin
     input_valid <= noc_req_valid;
-  end
-
-  ocm_clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (noc_req_ready),
-    .test_enable (scan_en),
-    .gclk        (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
     input_write <= noc_req_write;
     input_address <= noc_req_addr[31:5];
     input_data <= noc_req_data;

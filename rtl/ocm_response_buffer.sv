@@ -21,12 +21,14 @@ module ocm_response_buffer
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [COUNT_BITS-1:0]   count;
+  logic [COUNT_BITS-1:0]   count_next;
   logic [ENTRY_BITS-1:0]   entry_word [RSP_ENTRIES];
   logic [RSP_ENTRIES-1:0]  read_select;
   logic [LANES-1:0][RSP_ENTRIES-1:0] lane_select;
   logic [RSP_ENTRIES-1:0]  after_read_select;
   logic                    empty;
   logic                    single;
+  logic                    full;
   logic [1:0]              port_at_read;
   logic [1:0]              port_after_read;
   logic                    head_valid_next;
@@ -40,6 +42,15 @@ module ocm_response_buffer
   assign empty = count == '0;
   assign single = count == COUNT_BITS'(1);
 
+  always_comb begin
+    count_next = count;
+    if (in_valid & ~pop) begin
+      count_next = count + 1'b1;
+    end else if (pop & ~in_valid) begin
+      count_next = count - 1'b1;
+    end
+  end
+
   // pointers and response credit
   // Each lane reads its bits with a copy of the read select of its own, which stands in the
   // lane's half of the spine, since one select would have to reach across the whole spine.
@@ -51,6 +62,7 @@ module ocm_response_buffer
         lane_select[l] <= RSP_ENTRIES'(1);
       end
       count <= '0;
+      full <= 1'b0;
       credit <= 1'b0;
     end else begin
       if (in_valid) begin
@@ -62,23 +74,24 @@ module ocm_response_buffer
           lane_select[l] <= {lane_select[l][RSP_ENTRIES-2:0], lane_select[l][RSP_ENTRIES-1]};
         end
       end
-      if (in_valid & ~pop) begin
-        count <= count + 1'b1;
-      end else if (pop & ~in_valid) begin
-        count <= count - 1'b1;
-      end
+      count <= count_next;
+      full <= count_next == COUNT_BITS'(RSP_ENTRIES);
       credit <= pop;
     end
   end
 
   // entries
+  // The entry at the write pointer loads in every cycle while the buffer has room, so that
+  // its clock gate is enabled from registers alone and not by the slice's rsp_valid, which
+  // arrives late across the boundary. That entry holds no response until the pointer moves on,
+  // and the full flag is registered because the gates are clocked ahead of their entries.
   for (genvar i = 0; i < RSP_ENTRIES; i++) begin : g_entry
     logic entry_clk;
     logic [ENTRY_BITS-1:0] entry;
 
     ocm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (in_valid & (write_pointer == POINTER_BITS'(i))),
+      .enable      (~full & (write_pointer == POINTER_BITS'(i))),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );

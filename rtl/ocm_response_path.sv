@@ -18,6 +18,9 @@ module ocm_response_path
   output logic [PORTS-1:0][WORD_BITS-1:0]   noc_rsp_data
 );
 
+  localparam int GROUP_BITS = LANE_BITS / 4;
+  localparam int GROUPS = WORD_BITS / GROUP_BITS;
+
   logic [SLICES-1:0][PORTS-1:0]     buffer_owner;
   logic [SLICES-1:0]                buffer_error;
   logic [SLICES-1:0][WORD_BITS-1:0] buffer_data;
@@ -57,19 +60,13 @@ module ocm_response_path
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic                 output_valid;
-    logic                 output_error;
-    logic [WORD_BITS-1:0] output_data;
-    logic                 skid_valid;
-    logic [LANES-1:0]     lane_skid_valid;
-    logic [LANES-1:0]     lane_skid_hold;
-    logic                 ready_seen;
-    logic                 skid_error;
-    logic [WORD_BITS-1:0] skid_data;
-    logic                 output_free;
-    logic                 output_load;
-    logic                 skid_load;
-    logic                 output_clk;
-    logic                 skid_clk;
+    logic                 output_full;
+    logic                 output_taken;
+    logic                 write_select;
+    logic                 read_select;
+    logic [GROUPS-1:0]    group_read_select;
+    logic [1:0]           entry_error;
+    logic [WORD_BITS-1:0] entry_data [2];
     logic [SLICES-1:0]    slice_offers;
 
     // order queue
@@ -90,73 +87,68 @@ module ocm_response_path
       assign slice_offers[s] = buffer_owner[s][p];
     end
 
-    assign take[p] = (|(order_target[p] & slice_offers)) & ~skid_valid;
+    assign take[p] = (|(order_target[p] & slice_offers)) & ~output_full;
 
-    // port output register with skid
-    assign output_free = ~output_valid | noc_rsp_ready[p];
-    assign output_load = output_free & (skid_valid | take[p]);
-    assign skid_load = take[p] & ~output_free;
-
-    // Each lane of the output and skid registers is steered by a copy of the skid flag and of
-    // the order queue's head slice, which stand in the lane's half of the spine. The copies of
-    // the skid flag are put together from the ready of the last cycle, registered at the pin,
-    // so that the ready pin does not have to reach across the spine within its input budget.
-    always_ff @(posedge clk) begin
-      ready_seen <= noc_rsp_ready[p];
-    end
+    // output entries
+    // Two entries are presented in turn. The ready pin reaches only the valid, full and read
+    // select registers. The entry at the write select is free unless both are full, so it
+    // loads in every cycle until a take moves the write select on. Its clock gate then needs
+    // only registers, because the gate is clocked ahead of its entry and the take comes late.
+    assign output_taken = output_valid & noc_rsp_ready[p];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         output_valid <= 1'b0;
-        output_error <= 1'b0;
-        skid_valid <= 1'b0;
-        lane_skid_hold <= '0;
+        output_full <= 1'b0;
+        write_select <= 1'b0;
+        read_select <= 1'b0;
+        group_read_select <= '0;
+        entry_error <= '0;
       end else begin
-        output_valid <= output_load | (output_valid & ~noc_rsp_ready[p]);
-        if (output_load) begin
-          output_error <= skid_valid ? skid_error : buffer_error[order_slice[p]];
+        output_valid <= output_full | take[p] | (output_valid & ~output_taken);
+        output_full <= output_valid & ~output_taken & (output_full | take[p]);
+        if (take[p]) begin
+          write_select <= ~write_select;
+          entry_error[write_select] <= buffer_error[order_slice[p]];
         end
-        skid_valid <= skid_load | (skid_valid & ~output_free);
-        lane_skid_hold <= {LANES{output_valid & (take[p] | skid_valid)}};
-      end
-    end
-
-    assign lane_skid_valid = lane_skid_hold & ~{LANES{ready_seen}};
-
-    ocm_clock_gate u_output_gate (
-      .clk         (clk),
-      .enable      (output_load),
-      .test_enable (scan_en),
-      .gclk        (output_clk)
-    );
-
-    always_ff @(posedge output_clk) begin
-      for (int l = 0; l < LANES; l++) begin
-        if (lane_skid_valid[l]) begin
-          output_data[LANE_BITS*l +: LANE_BITS] <= skid_data[LANE_BITS*l +: LANE_BITS];
-        end else begin
-          output_data[LANE_BITS*l +: LANE_BITS] <= buffer_data[order_lane_slice[p][l]][LANE_BITS*l +: LANE_BITS];
+        if (output_taken) begin
+          read_select <= ~read_select;
+          group_read_select <= ~group_read_select;
         end
       end
     end
 
-    ocm_clock_gate u_skid_gate (
-      .clk         (clk),
-      .enable      (skid_load),
-      .test_enable (scan_en),
-      .gclk        (skid_clk)
-    );
+    for (genvar i = 0; i < 2; i++) begin : g_entry
+      logic                 entry_clk;
+      logic [WORD_BITS-1:0] data;
 
-    always_ff @(posedge skid_clk) begin
-      skid_error <= buffer_error[order_slice[p]];
-      for (int l = 0; l < LANES; l++) begin
-        skid_data[LANE_BITS*l +: LANE_BITS] <= buffer_data[order_lane_slice[p][l]][LANE_BITS*l +: LANE_BITS];
+      ocm_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (~output_full & (write_select == 1'(i))),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        for (int l = 0; l < LANES; l++) begin
+          data[LANE_BITS*l +: LANE_BITS] <= buffer_data[order_lane_slice[p][l]][LANE_BITS*l +: LANE_BITS];
+        end
       end
+
+      assign entry_data[i] = data;
     end
 
+    // port outputs
+    // Every group of 18 pin muxes has a copy of the read select of its own, which can stand
+    // beside its pins. One copy per lane took about 220 ps to reach its 72 muxes, and the
+    // output budget leaves the select about 130 ps.
     assign noc_rsp_valid[p] = output_valid;
-    assign noc_rsp_error[p] = output_error;
-    assign noc_rsp_data[p] = output_data;
+    assign noc_rsp_error[p] = entry_error[read_select];
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign noc_rsp_data[p][GROUP_BITS*g +: GROUP_BITS] = group_read_select[g] ? entry_data[1][GROUP_BITS*g +: GROUP_BITS]
+                                                                               : entry_data[0][GROUP_BITS*g +: GROUP_BITS];
+    end
   end
 
 endmodule
