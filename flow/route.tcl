@@ -36,11 +36,47 @@ save_stage global_route
 
 # wires
 lassign [split $signal_layers -] bottom_layer top_layer
+proc route_violations {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      lappend nets $name
+    }
+  }
+  return [list [regexp -all -line {^\s*violation type} $text] [lsort -unique $nets]]
+}
 detailed_route {*}$route_options -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $reports/route_drc.rpt
-set drc_report [open $reports/route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $drc_report]]
-close $drc_report
+lassign [route_violations $reports/route_drc.rpt] violations nets
+puts "route: $violations router violations after the first route"
+
+# Over a slice the climbs have M7 alone, and two that the router once put on
+# one track stay shorted from end to end, however long it searches. Each
+# round takes the wires off every signal net in a violation and routes those
+# nets again around the wires that are sound.
+set block [ord::get_db_block]
+for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
+  global_route -start_incremental
+  set cleared 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_options -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports/route_drc.rpt
+  lassign [route_violations $reports/route_drc.rpt] violations nets
+  puts "route: $violations router violations after rerouting $cleared nets (round $round)"
+}
 puts "route: $violations router violations"
 
 # signal nets with two or more pins and no wire at all
