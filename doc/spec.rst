@@ -114,7 +114,7 @@ Top units
 
    "port stage (x4)", "2-entry skid buffer and a register on each NoC request, crossbar input checker"
    "crossbar", "one head-of-line request per port, one round-robin arbiter per slice, 4:1 request muxes, an output register per slice with the crossbar output checker, 6 request credits per slice"
-   "response path", "6-entry response buffer per slice, a 16-entry order queue of slice indices per port, 4:1 response mux, port output register with skid buffer"
+   "response path", "6-entry response buffer per slice, a 16-entry order queue of slice indices per port, 4:1 response mux, two output entries per port presented in turn through a pin mux with a registered select"
    "fault collection unit (FCU)", "time stamp counter, event capture from all 28 checkers, 32-entry event queue, log writer into two 256x64 macros, fault line"
    "APB bridge", "APB4 slave in ``pclk``, request and acknowledge toggles through 2-flop synchronizers, register file in ``clk``"
    "reset and clock", "reset synchronizers, the core reset pipeline to the slices, initialization status"
@@ -124,7 +124,7 @@ order queue entry names the slice that owes the next response, and a port
 takes a response only from the slice at the head of its queue, and only when
 the head entry of that slice's response buffer is its own. The order queue
 entry and the response buffer entry are both freed, and ``rsp_credit`` sent,
-when the response moves into the port output register. Responses stay in order
+when the response moves into a port output entry. Responses stay in order
 per port even when the NoC holds ``rsp_ready`` low. Because every slice accepts
 requests in global time order and issues them in arrival order, two ports can
 never wait on each other's slices.
@@ -366,7 +366,9 @@ miss in the pending list.
 
 Each NoC port register is fixed in the spine's south rows above its pin, with
 a buffer at each end of the climb over the bottom slice, so that the 320 ps
-port budgets leave the climb a whole cycle. The crossbar output registers are
+port budgets leave the climb a whole cycle. The port registers and pin
+buffers keep the pins' order in each of their rows, since a climb has M7
+alone over the slice and two climbs that swap places there cannot cross. The crossbar output registers are
 fixed in columns over the slice pins of their bits. The lanes are held to
 their halves by these fixed registers and not by placement regions, because a
 region acts as a fence that evicts the repair buffers.
@@ -490,7 +492,7 @@ below, which the RTL follows.
    :header: "Rule", "Reason"
    :widths: 50, 50
 
-   "An order queue entry is written when the port accepts the request and released when the response moves from the slice's response buffer into the port output register. The buffer entry and its ``rsp_credit`` are freed at the same moment.", "One point of release keeps the order queue and the credits consistent."
+   "An order queue entry is written when the port accepts the request and released when the response moves from the slice's response buffer into a port output entry. The buffer entry and its ``rsp_credit`` are freed at the same moment.", "One point of release keeps the order queue and the credits consistent."
    "A port takes only the head entry of a slice's response buffer, and only when that entry is its own.", "This keeps the buffer a FIFO. The cost is back-pressure between ports on one slice, which the order model shows is not a deadlock."
    "The output queue holds at least as many entries as there are input slots.", "With fewer, an issue rule that counts the requests in the slots deadlocks with full slots."
    "A read issued in cycle *r* writes back in *r* + 5. A write issued in cycle *c* is stored at the end of *c*, and a read in *c* + 1 sees it. There is no bypass.", "This fixes the cancel window and the stall bound."

@@ -1,5 +1,7 @@
 include = "signoff/ocm_top.limits.toml"
 design = "designs/ocm_top.json"
+# every tool's time-out three times over, for the size of the top
+patience = 3
 
 [files]
 synth = "build/ocm_top/synth/netlist.v"
