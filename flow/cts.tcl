@@ -33,6 +33,9 @@ if {[info exists macro_clocks_on_register_tree] && $macro_clocks_on_register_tre
 
 # clock tree
 set cts_options {}
+if {[info exists clock_buffer_distance]} {
+  lappend cts_options -distance_between_buffers $clock_buffer_distance
+}
 if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
   source $::env(CTS_HOOK)
 }

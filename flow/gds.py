@@ -1,4 +1,5 @@
 import fnmatch
+import os
 import sys
 
 import pya
@@ -7,7 +8,10 @@ import pya
 tech_file = lyt
 def_file = layout_def
 out_file = gds
-lef_files = lefs.split()
+# the reader takes a relative LEF path from the DEF's folder, so a block's
+# LEF under the build folder would be missed and its copies placed as empty
+# cells without their size, mirrored ones off their places
+lef_files = [os.path.abspath(name) for name in lefs.split()]
 gds_files = cell_gds.split()
 black_boxes = empty.split()
 

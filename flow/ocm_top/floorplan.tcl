@@ -515,14 +515,18 @@ foreach triple $south_registers {
     [$pin_buffer findITerm A] connect $pin_net
     [$pin_buffer findITerm Y] connect $climb
   } else {
+    # the port keeps its net, which carries its name, and the logic behind
+    # it moves to a net of its own
     set spine_buffer [odb::dbInst_create $block $port_buffer noc_spine_buffer_$index]
-    set pin_wire [odb::dbNet_create $block noc_pin_$index]
-    $bterm disconnect
-    $bterm connect $pin_wire
-    [$spine_buffer findITerm A] connect $pin_net
+    set inner [odb::dbNet_create $block noc_inner_$index]
+    foreach iterm [$pin_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$spine_buffer findITerm A] connect $inner
     [$spine_buffer findITerm Y] connect $climb
     [$pin_buffer findITerm A] connect $climb
-    [$pin_buffer findITerm Y] connect $pin_wire
+    [$pin_buffer findITerm Y] connect $pin_net
     $spine_buffer setDoNotTouch 1
     lappend spine_cells [list $along {*}$register $spine_buffer]
   }

@@ -6,6 +6,8 @@ set spine_density 0.60
 
 # placement
 set place_density 0.68
+set scan_enable_free 1
+set port_buffer BUFx2_ASAP7_75t_L
 set signal_layers M2-M7
 set scan_chains [dict create \
   clk {40 41 42 43 44 45 46 47 48 49 50 51 52 53 54} \
@@ -25,3 +27,9 @@ set clock_skew_limit 50
 
 # four fifths of the 60 ps clock transition limit, for the wires to come
 set clock_slew_target 48
+
+# The router keeps the trunks at the least width on M5 to M7, and the trunks
+# of the wide clock gates run along the whole spine: in run 19 a 160 um trunk
+# on M6 reached 192 ps of slew, where the tree had aimed at 48. No trunk wire
+# is longer than this between two cells of the tree.
+set clock_buffer_distance 50
