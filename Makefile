@@ -18,10 +18,10 @@ all: layout-gds
 lock:
 	signoff lock
 
-# the sources at both levels, with mutants
+# the sources at both levels, with coverage and mutants
 bench:
 	for level in $(LEVELS_ALL); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
 	done
 
 layout-ci: $(LAYOUT_CI)

@@ -40,6 +40,59 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# clock and reset crossings (integration notes, clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge_toggle", "u_bridge.request_toggle", "u_reset.core_busy"]
+reason = "the APB bridge's request and acknowledge toggles and the core's busy flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_pclk_sync.meta", "u_reset.u_core_sync.meta"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_apb_clk_sync.meta", "u_reset.u_apb_sync.meta"]
+modes = ["func"]
+reason = "the APB reset is asserted asynchronously and released through its synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_error", "u_bridge.response_rdata"]
+to = ["u_bridge.apb_pslverr", "u_bridge.apb_prdata"]
+reason = "the response is held in clk until the acknowledge toggle has passed its synchronizer into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_address", "u_bridge.hold_wdata", "u_bridge.hold_write"]
+reason = "the request is held in pclk until the request toggle has passed its synchronizer into clk"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan data moves only in the shift mode, which times it; in the functional mode scan_en holds every scan mux on its functional input"
+
+# inputs that the interface defines and the design ignores
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_pstrb"]
+reason = "the register file takes whole 32-bit words in any protection mode (interface, APB signals)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[7]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]"]
+reason = "no writable register has these bits (interface, register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["noc*_req_addr[0]", "noc*_req_addr[1]", "noc*_req_addr[2]", "noc*_req_addr[3]", "noc*_req_addr[4]"]
+reason = "the byte offset inside a 32-byte word is ignored (interface, address map)"
+
 # scan and reset pins, which the specification gives no budget
 [[timing.port]]
 name = "*"
