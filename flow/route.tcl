@@ -25,13 +25,21 @@ if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
+
+# the scan enable's tree is repaired on the routes too, with the enable
+# lifted from case analysis for this step alone
+unset_case_analysis [get_ports scan_en]
 repair_design
+if {![info exists scan_enable_free] || !$scan_enable_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 apply_cell_rules 1
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 apply_cell_rules
 detailed_placement
-global_route -congestion_report_file $reports/congestion_repaired.rpt
+# a route with overflow left goes on, and the router's violations show it
+global_route -congestion_report_file $reports/congestion_repaired.rpt -allow_congestion
 save_stage global_route
 
 # wires

@@ -6,7 +6,6 @@ set spine_density 0.60
 
 # placement
 set place_density 0.68
-set scan_enable_free 1
 set port_buffer BUFx2_ASAP7_75t_L
 set signal_layers M2-M7
 set scan_chains [dict create \
