@@ -64,9 +64,11 @@ puts "route: $violations router violations after the first route"
 # Over a slice the climbs have M7 alone, and two that the router once put on
 # one track stay shorted from end to end, however long it searches. Each
 # round takes the wires off every signal net in a violation and routes those
-# nets again around the wires that are sound.
+# nets again around the wires that are sound. Where crowding leaves
+# thousands, rerouting two thousand nets made it worse (run 23), so the
+# rounds are for a few violations only.
 set block [ord::get_db_block]
-for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
+for {set round 1} {$round <= 3 && $violations > 0 && $violations <= 1000} {incr round} {
   global_route -start_incremental
   set cleared 0
   foreach name $nets {

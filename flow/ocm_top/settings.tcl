@@ -29,6 +29,7 @@ set clock_slew_target 48
 
 # The router keeps the trunks at the least width on M5 to M7, and the trunks
 # of the wide clock gates run along the whole spine: in run 19 a 160 um trunk
-# on M6 reached 192 ps of slew, where the tree had aimed at 48. No trunk wire
-# is longer than this between two cells of the tree.
-set clock_buffer_distance 50
+# on M6 reached 192 ps of slew, where the tree had aimed at 48. A bound of
+# 50 um between two cells of the tree (clock_buffer_distance) doubled the
+# trunk nets, and with their rule the spine and the south margin no longer
+# routed (runs 22 and 23), so the top sets no bound.
