@@ -15,6 +15,15 @@ if {[info exists ::env(CHECK_FLAT)] && $::env(CHECK_FLAT) ne ""} {
   foreach macro {fakeram_256x128 fakeram7_256x32 fakeram_256x64} {
     read_liberty $lib_dir/$macro.lib
   }
+  # the physical views let the constraints' wire settings find their layers
+  set lef_dir $::env(PLATFORM_DIR)/lef
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt {L SL R} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro {fakeram_256x128 fakeram7_256x32 fakeram_256x64} {
+    read_lef $lef_dir/$macro.lef
+  }
   foreach netlist $::env(CHECK_NETLISTS) {
     if {![file exists $netlist]} {
       puts "FAIL netlist       $netlist is missing"
@@ -23,7 +32,7 @@ if {[info exists ::env(CHECK_FLAT)] && $::env(CHECK_FLAT) ne ""} {
     read_verilog $netlist
   }
   set level $::env(CHECK_FLAT)
-  link_design $level
+  link_design -hier $level
   set ::clock_tree_built 1
   read_sdc constraints/${level}_func.sdc
   set partitions {}

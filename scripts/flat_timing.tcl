@@ -34,7 +34,9 @@ foreach netlist $::env(CHECK_NETLISTS) {
   }
   read_verilog $netlist
 }
-link_design $level
+# a hierarchical link keeps each slice an instance, whose parasitics are
+# then read under its path
+link_design -hier $level
 set ::clock_tree_built 1
 read_sdc constraints/${level}_$mode.sdc
 
