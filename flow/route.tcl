@@ -105,10 +105,16 @@ save_stage route
 write_def $out/route.def
 
 # routed timing at both corners
-# the extraction reaches the timer only through a SPEF file
+# The extraction reaches the timer only through a SPEF file. It refuses a
+# layout with shorts left, and the reports then fall back on the global
+# route's estimate, which the log says.
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/route.spef
-read_spef $out/route.spef
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "route: no extraction ($message); the reports use the global route's estimate"
+  estimate_parasitics -global_routing
+} else {
+  write_spef $out/route.spef
+  read_spef $out/route.spef
+}
 set stage route
 source $::env(FLOW_DIR)/reports.tcl
