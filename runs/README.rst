@@ -24,8 +24,14 @@ run, with the paths or report lines behind it, is in the file named in the first
    "top_layout.rst, run 8", "5810666, ea31ab1", "top", "clock tree", "-168.9", "-5,800", "-40.3", "", "", "135,766", "20,324"
    "top_layout.rst, run 8", "5810666, ea31ab1", "top", "global route", "-268", "-160,600", "-99", "0 over full, 52,580 edges over 75%", "", "", ""
    "top_layout.rst, run 8", "5810666, ea31ab1", "top", "detailed route, stopped", "", "", "", "", "about 30,000", "", ""
-   "top_layout.rst, run 18", "patch on 5810666, not applied", "top", "place", "-92.1", "-3,600", "+9.4", "", "", "110,032", "17,926"
-   "top_layout.rst, run 18", "patch on 5810666, not applied", "top", "clock tree", "-104.4", "-17,800", "-43.2", "", "", "134,367", "20,200"
+   "top_layout.rst, run 18", "patch on 5810666, applied in cbc8b00", "top", "place", "-92.1", "-3,600", "+9.4", "", "", "110,032", "17,926"
+   "top_layout.rst, run 18", "patch on 5810666, applied in cbc8b00", "top", "clock tree", "-104.4", "-17,800", "-43.2", "", "", "134,367", "20,200"
+   "top_layout.rst, run 19", "d952a4a", "top", "place", "-71.6", "-4,855", "+10.2", "", "", "115,066", "18,488"
+   "top_layout.rst, run 19", "d952a4a", "top", "clock tree", "-117.3", "-13,552", "+3.4", "", "", "116,253", "18,689"
+   "top_layout.rst, run 19", "d952a4a", "top", "final, extracted", "-133.9", "-25,921", "-80.8", "0 over full, 55,182 edges over 75%", "0", "135,049", "20,826"
+   "top_signoff.rst", "d952a4a, configuration of 0e9d855", "top", "sign-off of run 19, stopped in drc", "-128.3", "-19,950", "-77.1", "", "not reached", "135,049", "20,826"
+   "top_layout.rst, run 24", "46bad4b", "top", "cts", "-94.3", "-26,394", "+1.2", "", "", "", ""
+   "top_layout.rst, run 24", "46bad4b", "top", "detailed route", "", "", "", "153% near the south margin", "2,539", "", ""
 
 Slack is the worst setup and hold slack over SS and FF where the stage is extracted. TNS is in ps.
 Cell area is in um2, without fill and taps. A blank field was not measured in that run.

@@ -79,7 +79,7 @@ Runs 14 to 18: response output and port registers (RTL)
 -------------------------------------------------------
 
 
-Runs 14 to 18 read the same slice abstract as run 8, because the slice was being rebuilt at the time. Each was built by the make rules from its own synthesis. The runs marked s repeat the placement and clock tree of the run before them with a scan stitch that orders each half strip by clock gate (``runs/patches/scan_stitch_by_gate.patch``), which the committed flow does not have. The RTL of run 18 is ``runs/patches/top_run18_rtl.patch`` against commit 5810666. Neither patch is applied: run 18 clocks 65 ps better than run 8 after the tree but places at -92.1 ps against -21.4 ps, so the committed RTL stays at run 8's.
+Runs 14 to 18 read the same slice abstract as run 8, because the slice was being rebuilt at the time. Each was built by the make rules from its own synthesis. The runs marked s repeat the placement and clock tree of the run before them with a scan stitch that orders each half strip by clock gate. At the time both the gate order and the RTL of run 18 were kept as patches, since run 18 clocks 65 ps better than run 8 after the tree but placed at -92.1 ps against -21.4 ps. Both are applied from run 19 on: the RTL in commit cbc8b00, the gate order in commit fd5031f as a setting of the top.
 
 .. csv-table::
    :header: "Run", "Stage", "WNS (ps)", "TNS (ns)", "Hold (ps)", "SLVT", "Cells", "Cell area (um2)", "Die (um)", "Notes"
@@ -171,3 +171,87 @@ Not run
 
 
 Global and detailed routing (setup is not near closure), routed timing, the scan shift simulation with the gate-ordered chains, and sign-off beyond ``--only design,bench`` were not run. The bench passed on the RTL of every run: ``signoff run signoff/ocm_top.toml --only design,bench`` gave design 14 of 14, bench 16 of 16, 2,630 accesses per kcycle and an idle read latency of 10, and the same again on the run 18 RTL with the testbench as changed at 13:58. The equivalence job of each run's synthesized netlist ended EQUIVALENT, exit 0.
+
+Run 19: routed and written to GDS
+---------------------------------
+
+
+Run 19 is the first top run through detailed routing, fill, the final database and the GDS merge. It is built by ``make ocm_top-gds THREADS=8`` from commit d952a4a (RTL of cbc8b00), with the slice views of commit 9c80780. Against run 18 it has three changes in the flow: scan chains ordered by clock gate in each half strip, the NoC port registers and pin buffers put in pin order over a few rows (``place_in_order`` in the top floorplan), and nets in a router violation rerouted after the first detailed route.
+
+.. csv-table::
+   :header: "Stage", "WNS (ps)", "TNS (ns)", "Hold (ps)", "SLVT", "Cells", "Cell area (um2)", "Notes"
+
+   "place", "-71.6", "-4.86", "+10.2", "9.8%", "115,066", "18,488", "worst: the ``rsp_ready`` pins to the select copies"
+   "cts", "-117.3", "-13.6", "+3.4", "12.0%", "116,253", "18,689", "3,964 hold buffers (379 and 3,585 in two passes), against about 23,000 in run 18"
+   "route, extracted, SS and FF", "-134.0", "-25.9", "-80.8", "14.5%", "135,049", "20,826", "0 router violations, 0 unrouted nets; clock-pin slew 192 ps; skew 466 ps at SS as reported"
+   "final, extracted, SS and FF", "-133.9", "-25.9", "-80.8", "14.5%", "135,049", "20,826", "GDS of 1,041 cells"
+
+
+Climbs over the slices
+~~~~~~~~~~~~~~~~~~~~~~
+
+
+Run 8's detailed route was stopped at about 30,000 violations, 24,979 of them shorts on M7. The router's report showed 91 pairs of climbs, each pair on one M7 track over the whole 140 um of the slice, in about 137 gcells each. Routing the run 8 database again with the climbs routed first, or with wires allowed off the tracks, left 71 and 73 such pairs. The ends of a shorted pair lay in the other order at the spine than at the pin buffers: the port registers, placed one by one at the nearest free place, had drifted up to 13 um east of their pins, and over a slice the climbs have M7 alone, so a pair that has to swap places can only do so at its ends. ``place_in_order`` now puts the groups of cells in pin order over 15 spine rows and 4 margin rows, each group in the row where it lands nearest its pin and never west of the groups already in that row. The spine groups drift at most 13.4 um, at the centre channel, and the margin buffers at most 0.38 um.
+
+The first detailed route of run 19 stood at 664 violations after six iterations, 660 of them M7 shorts. After its twelfth iteration and a restart of its own it ended at 4. The route stage then took the wires off the 6 nets in those violations and routed them again around the rest, which left none. The detailed routes took 712 s and 163 s on 8 threads.
+
+Clock after routing
+~~~~~~~~~~~~~~~~~~~
+
+
+The tree was built for 48 ps of slew with the clock wires priced on M5. After routing the clock-pin slew reaches 192 ps at ``clkbuf_leaf_6__023871_/A``, on a trunk net of a clock gate (``clknet_4_1__f__023871_``) that runs 160 um along the spine's south rows from a ``BUFx12f`` to five leaf buffers. The router keeps the trunk rule's double width on no layer from M5 to M7 (it writes 52,064 um of trunk wire of 741 nets as taper), so these trunks have the least width. The same gates' registers are clocked 255.7 ps and 423 ps after the edge at FF, and the worst hold path, ``u_response.g_port[0].u_order.lane_slice[5] -> u_response.g_port[0].g_entry[0].data[170]``, misses by 80.8 ps at FF. Runs 20 to 23 bounded the distance between two cells of the tree at 50 um; run 24 takes the bound out again (below).
+
+Setup after routing
+~~~~~~~~~~~~~~~~~~~
+
+
+The worst setup paths after routing run from the crossbar output registers of slices 0 and 2 into the syndrome registers of their output checkers (-134.0 ps at ``u_crossbar.g_slice[2].output_data[196] -> u_crossbar.g_slice[2].u_checker.u_decoder_first/syndrome[21]``) and from the port stages' ``input_valid`` into the crossbar's output gates and credit registers (-130.5 ps). The ``rsp_ready`` paths that led after placement are no longer the worst.
+
+Trial sign-off of run 19
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+
+``signoff run`` on run 19's final DEF, GDS and netlist (a copy of the configuration pointing at them, not committed, with the bump feed points but without the crossing and port entries added later) ran every check. It found four faults of the flow, each mended before run 24:
+
+::
+
+    FAIL  structure    fail loop: 1164 combinational loops ... (_065251_, noc_spine_buffer_1303) ...
+                       fail drivers: 1164 nets with drivers that can fight ... noc0_rsp_data[0] ...
+    FAIL  equiv        fail outputs: 1164 of 1199 outputs differ from the synthesised netlist
+    FAIL  lvs          fail gds/cells: u_slice2 (ocm_slice) is not at its place in the GDS, u_slice3 ...
+    FAIL  electrical   fail slew/func/SS: 3608 pins over; worst ...syndrome[6]$_DFFE_PP_/SE 0.3323 ns
+                       fail port_buffers: 34 ports meet logic with no buffer or pad between
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+
+- The floorplan had moved each NoC output port onto a new net and left the port's old net, which kept the port's name, on the logic. Read back from the DEF, the two merged, which gave the loops, the fighting drivers and the differing outputs. The port now keeps its net and the logic moves to a new one.
+- The GDS merge gave the slice's LEF by a path relative to the project, which the DEF reader takes from the DEF's folder. The slices were placed as empty cells of no size, so the two mirrored copies landed 140.3 um off. The merge now gives every LEF by its full path.
+- The top held ``scan_en`` under case analysis after placement, so the enable's tree, built at placement, was not repaired after the clock tree and routing (332 ps at SE pins). The route stage now repairs it, with the enable lifted for that step alone.
+- Input ports that meet logic now get a buffer, as in the slice.
+
+The same run also gave the first top figures for the checks that no later fix touches: slack (setup -128.3 ps at SS, 661 endpoints; hold -77.1 ps at FF, 572 endpoints), IR drop 13.4% on VDD and 16.3% on VSS, both at the slices' centres, and 2 to 4% at the top's own cells in the spine and up to 7.8% in the south margin, against 2.4%. The slice's current enters its grid at the M6 pins that the top's M7 straps cross, and the top's grid was drawn from the plan without a drop analysis of its own before this run.
+
+Runs 20 to 24
+~~~~~~~~~~~~~
+
+
+.. csv-table::
+   :header: "Run", "Stage", "WNS (ps)", "TNS (ns)", "Hold (ps)", "Notes"
+
+   "20", "cts", "-121.6", "-20.1", "+0.9", "trunk cells at most 50 um apart; stopped for the port net fix"
+   "21", "place", "-41.9", "-1.14", "+10.5", "port nets keep their names"
+   "21", "cts", "-116.9", "-24.9", "+3.7", "1,547 trunk nets against 776 in run 19"
+   "21", "detailed route", "", "", "", "32,889 violations after the fourth iteration, 30,998 of them M7 shorts of 94 pairs of climbs; stopped"
+   "22", "place", "-173.6", "-5.86", "+16.2", "``scan_en`` free in every stage, input ports buffered; worst a port register's 327 ps output"
+   "22", "global route", "", "", "", "11,498 hold buffers in the last hold pass; route stopped on congestion, 259% near the south margin's west end"
+   "23", "place", "-44.3", "-2.14", "+16.6", "``scan_en`` under case analysis again but for the route stage's repair; climbs routed first"
+   "23", "cts", "-104.5", "-25.9", "+2.1", ""
+   "23", "detailed route", "", "", "", "4,942 violations after the first route, 5,662 and 10,215 after two rounds of rerouting 2,112 and 1,874 nets; stopped"
+   "24", "place", "-44.3", "-2.14", "+16.6", "run 23 without the 50 um bound"
+   "24", "cts", "-94.3", "-26.4", "+1.2", ""
+   "24", "global route", "", "", "", "up to 153% of the tracks asked near (302.1, 2.3) um, 68 gcell edges short; 4,850 hold buffers in the last hold pass, many at scan inputs"
+   "24", "detailed route", "", "", "", "2,539 router violations after 8 iterations (end-of-line and spacing on M2 and M4), 0 unrouted nets; the extraction refused 750 nets touching others, so the stage ended without reports"
+
+In run 21 the climbs were shorted in pairs again, mostly of neighbours (``noc_climb_1`` and ``noc_climb_2``): an input's climb ends on its register's D pin and its neighbour's on a buffer, whose pins stand at other places in their cells. With the climbs routed first (run 23) 660 M7 shorts were left after the third iteration. Runs 22 and 23 were crowded in the spine centre and the south margin, where the global route of run 23 asked up to 160% of the tracks near (102.6, 2.3) um.
+
+Run 24 is the layout of the committed flow (commit 46bad4b, and f3220ca for the reports on the estimate). It did not reach fill, the final database or the GDS. Its place and clock tree figures are better than run 19's, and its route is not: the south margin and the spine centre ask for more tracks than run 19's did, and the hold repair at global route pads scan inputs although the enable is held at 0 in that step. The sign-off and the project's checks of this session were therefore run on run 19's layout (``runs/top_signoff.rst``).

@@ -1,0 +1,94 @@
+Top sign-off
+============
+
+
+The top has been through the sign-off command once, on the layout of top run 19 (flow of commit d952a4a, RTL of cbc8b00, slice views and GDS of commit 9c80780). The configuration was ``signoff/ocm_top.toml`` of commit 0e9d855 with its ``[files]`` pointed at copies of run 19's final DEF, GDS and netlist; that copy is not committed. The run was ``signoff run ... -j 4``, the whole command with no ``--only``. It was stopped after 6,000 s while the DRC deck was on window 85 of 432, at about 20 windows an hour, so it wrote no verdict and no report.json. A second run with ``--only clocks,sdc,constrained,exceptions,levels,goals`` on the same layout followed; its lines are below where it ended in the session.
+
+Every check that ended
+----------------------
+
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 66 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 95 s
+    FAIL  structure    3 of 6 items passed, 129 s
+    PASS  grid         7 of 7 items passed, 338 s
+    FAIL  equiv        4 of 7 items passed, 1035 s
+    PASS  placement    4 of 4 items passed, 1066 s
+    FAIL  lvs          1 of 3 items passed, 1100 s
+    FAIL  crossings    1 of 2 items passed, 1216 s
+    FAIL  rtl          4 of 7 items passed, 2526 s
+    PASS  power        4 of 4 items passed, 2593 s
+    PASS  bench        16 of 16 items passed, 2634 s
+    PASS  parasitics   3 of 3 items passed, 2694 s
+    FAIL  electrical   6 of 13 items passed, 2695 s
+    FAIL  slack        27 of 36 items passed, 2704 s
+    PASS  corners      11 of 11 items passed, 2704 s
+    PASS  coverage     3 of 3 items passed, 2959 s
+    FAIL  ir           0 of 2 items passed, 3594 s
+    PASS  macros       11 of 11 items passed, 3703 s
+    PASS  routing      6 of 6 items passed, 5517 s
+    PASS  gatesim      24 of 24 items passed, 5853 s
+
+Not ended: drc (stopped), mutants, clocks, sdc, constrained, exceptions, levels, goals, faults.
+
+Failures and what was done
+--------------------------
+
+
+.. csv-table::
+   :header: "Check", "Report line (shortened)", "Cause", "Since"
+   :widths: 10, 35, 35, 20
+
+   "structure, equiv, rtl", "1164 combinational loops ... (_065251_, noc_spine_buffer_1303); 1164 nets with drivers that can fight ... noc0_rsp_data[0]; 1164 of 1199 outputs differ", "the floorplan moved each NoC output port to a new net and left a net with the port's name on the logic; read back from the DEF the two merged", "mended in a9fd663, not yet signed off"
+   "structure", "33 unread inputs not listed under [[allow]]", "APB protection and strobes, six write data bits and the NoC byte offset, which the interface ignores", "listed in 20dd6ec"
+   "lvs", "u_slice2 (ocm_slice) is not at its place in the GDS, u_slice3 ...", "the GDS merge missed the slice's LEF (relative path), so the mirrored copies were placed without their size", "mended in a9fd663"
+   "crossings", "1935 crossings with no [[crossing]] entry", "no entries yet for the resets, the bridge's toggles, the held words and scan data", "listed in 20dd6ec"
+   "electrical", "slew/func/SS: 3608 pins over; worst ...syndrome[6]$_DFFE_PP_/SE 0.3323 ns; slew/func/FF worst noc_pin_buffer_1263/A 0.1874 ns; port_buffers: 34 ports", "scan enable tree not repaired after placement; the climbs over the slices (140 um of least-width M7 from a BUFx6f); APB inputs without a buffer", "scan enable and port buffers in a9fd663 and 6f86946; climbs open"
+   "slack", "setup/func/SS -0.12826 ns, 661 of 46458 endpoints; hold/func/FF -0.077054 ns, 572 endpoints; output_setup/func/SS -0.064268 ns", "crossbar paths and gated clock branches 170 ps apart (below)", "open"
+   "ir", "drop/VDD 13.353 % (at most 2.4) at u_slice0 (151.056, 73.722); drop/VSS 16.315 % at u_slice1 (441.216, 72.261)", "the grid between the M9 bumps and the slices' M6 pins and the spine's rails (below)", "open"
+
+The slack figures agree with the flow's final report of run 19 (-133.9 ps setup at SS, -80.8 ps hold at FF) within 6 ps.
+
+IR drop
+~~~~~~~
+
+
+The power check used the bump feed points of ``scripts/bump_sources.py`` (84 VDD and 72 VSS bumps, four points each) and each slice at its own run's 135.1 mW. In ``ir/VDD.voltage.csv`` the drop at the top's own cells is 0.3 to 1.7% in the north rows, 2 to 4% in the spine and up to 7.8% in the south margin near x = 100 to 200 um; the worst points are at the slices, where their current enters the top's grid. The top's grid has no drop analysis of its own before this run, and its M7 straps over the slices (0.544 um at a 12.3 um pitch) and the south margin's rails are the first suspects. Not changed in this session.
+
+The project's own checks on run 19
+----------------------------------
+
+
+Run by hand on the run 19 copies with the scripts of commit ea06d11 (``build/checks_r19``):
+
+::
+
+    FAIL flat_setup_ss_func worst -133.9 ps, total -24417.6 ps, 878 ends miss
+    FAIL flat_hold_ss_func  worst -53.9 ps, total -762.5 ps, 70 ends miss
+    FAIL flat_setup_ss_shift worst -88.9 ps, total -373.4 ps, 21 ends miss
+    FAIL flat_hold_ss_shift worst -59.5 ps, total -849.9 ps, 72 ends miss
+    PASS flat_setup_ff_func worst 72.3 ps
+    FAIL flat_hold_ff_func  worst -80.8 ps, total -11152.5 ps, 736 ends miss
+    PASS flat_setup_ff_shift worst 250.2 ps
+    FAIL flat_hold_ff_shift worst -80.8 ps, total -11242.1 ps, 738 ends miss
+    FAIL skew_clk      SS: 176.2 ps over 72744 sinks, 443.3 at u_slice0/...corrected[191] to 619.5 at u_response.g_port[0].g_entry[0].data[100] (at most 120)
+    PASS insertion_clk SS: 619.5 ps (at most 650)
+    PASS skew_u_slice0 SS clk: 27.1 ps over 12579 sinks (at most 60)    (the same in each slice)
+    PASS skew_pclk     SS: 13.1 ps over 87 sinks
+    FAIL skew_clk      TT: 153.9 ps;  FAIL skew_clk FF: 141.2 ps
+    PASS trunk_routed  779 of 779 trunk nets routed
+    FAIL trunk_layers  57971.5 um of trunk wire, 3625.1 um below M5, 2373.7 um of it beyond 1.5 um of a pin
+    PASS m6_tracks     0 shapes on 1472 reserved M6 tracks in 46 bands
+    FAIL clock_slew    SS func: worst 192.0 ps at clkbuf_leaf_6__023871_/A (at most 60), 230 pins over
+    FAIL clock_slew    TT func: worst 183.2 ps, 135 pins over
+    FAIL clock_slew    FF func: worst 180.2 ps, 119 pins over      (shift mode the same at each corner)
+    PASS scan_shift    56 of 56 chains, top and slice netlists (chain 54: 1496 flops)
+    PASS reset_x       ocm_top: no control output unknown in 600 clk cycles after each reset (rst_n 40 clk, presetn 5 pclk)
+
+No failing path of the flat timing ends inside a slice in func mode; in shift, 7 to 9 of the 30 worst setup ends at each corner do. The cross-level skew and the clock slew come from the same cause as the hold misses: the trunks of the wide clock gates run up to 160 um along the spine at the least width, which the router keeps on M5 to M7.

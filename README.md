@@ -18,41 +18,50 @@ The picture is the top after placement, made by `make pictures` from the layout 
 ## Status
 
 The slice is **signed off**: `signoff run signoff/ocm_slice.toml` gives SIGNOFF PASS on the
-layout of commit 9c80780 (`runs/slice_signoff.rst`). The top is **not signed off**: it is
-placed within the trial target, and its clock tree and routing are open. So the design as a
+layout of commit 9c80780 (`runs/slice_signoff.rst`). The top is **not signed off**. It has
+been taken through routing, fill and the GDS merge (top run 19, commit d952a4a, 0 router
+violations), and a whole sign-off run on that layout failed on timing, IR drop, clock slew
+and four faults of the flow that have been mended since (`runs/top_signoff.rst`). The flow
+as committed now routes the top with router violations left (top run 24). So the design as a
 whole is not signed off. Figures come from the runs named in the last column, recorded in
 `runs/`.
 
+**RTL freeze**: the RTL is frozen at commit cbc8b00. A later RTL change needs a reason from
+a report, a review or a failing test, recorded in `runs/`.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sustained accesses, four ports, uniform addresses | at least 2,400 per 1,000 cycles | 2,630 | top bench workload, commit 47d1e07 |
-| idle read latency, top | at most 12 cycles | 10 | top bench latency, commit 47d1e07 |
+| sustained accesses, four ports, uniform addresses | at least 2,400 per 1,000 cycles | 2,630 | top bench, RTL of cbc8b00 |
+| idle read latency, top | at most 12 cycles | 10 | top bench, RTL of cbc8b00 |
 | idle read latency, slice | at most 6 cycles | 6 | slice sign-off, commit 9c80780 |
 | mutants caught, slice bench | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `runs/bench.rst`, commit d6688d8 |
-| mutants caught, top bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off mutants, RTL of 5810666, bench of ef52e6c |
+| mutants caught, top bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off mutants, RTL of cbc8b00 |
+| coverage, lines and branches | 90% at each level | top 99.6% and 97.8%; slice passes | sign-off coverage, RTL of cbc8b00 |
 | slice setup and hold slack, every mode at SS and FF | at least 0 | +8.8 ps, +3.6 ps | slice sign-off |
 | slice static IR drop | 0.6% | 0.588% | slice sign-off |
 | slice clock-pin slew, skew, latency | 60 ps, 60 ps, about 300 ps | 32.2 ps at TT (57.8 ps at SS), 28.8 ps, 238 ps | slice sign-off, slice run G |
 | slice outline and utilization | 2:1 at 62% | 278.2 x 140.3 um, 62.31% | slice sign-off |
-| top setup slack after placement | -36 ps or better (trial) | -28.3 ps (-21.4 ps in run 8) | CI run at commit ce490b4, top run 8 |
-| top setup and hold after the clock tree | at least 0 | -168.9 ps, -40.3 ps | top run 8 |
-| top outline | about 2:1 | 592.3 x 352.7 um, 1.68:1 | top run 8 |
-| SLVT share | at most 32% of instances | slice 8.6%, top 20.2% placed | slice run G, CI run at commit ce490b4 |
-| reserved M6 tracks empty | no wire or via | slice: none on 736 tracks | own check, slice run G |
-| clock trunks on M5 and above, pin access aside | all | slice: 223.6 um below M5 away from pins | own check, slice run G |
-| top IR drop, insertion delay, skew across levels | 2.4%, 650 ps, 120 ps | not measured | |
+| top setup and hold, sign-off | at least 0 | -128.3 ps at SS, -77.1 ps at FF | top sign-off trial, run 19 |
+| top setup and hold, flat across the levels | at least 0 | -133.9 ps and -53.9 ps at SS (func) | own flat timing, run 19 |
+| top router violations | none | 0 (run 19); run 24: see `runs/top_layout.rst` | top runs 19 and 24 |
+| top clock-pin slew | 60 ps | 192 ps at SS | own check and sign-off, run 19 |
+| top static IR drop | 2.4% | 13.4% VDD, 16.3% VSS | top sign-off trial, run 19 |
+| top outline | about 2:1 | 592.3 x 352.7 um, 1.68:1 | top runs 8 to 24 |
+| SLVT share | at most 32% of instances | slice 8.6%, top 14.5% | slice run G, top run 19 |
+| reserved M6 tracks empty | no wire or via | slice none on 736 tracks, top none on 1,472 | own check, slice run G, top run 19 |
+| clock trunks on M5 and above, pin access aside | all | slice 223.6 um, top 2,373.7 um below M5 away from pins | own check, slice run G, top run 19 |
 
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the design review table, the two Murphi
-models (`make model`), the full RTL of both levels, both benches with their figures and
-mutant scores, the constraints by mode, the grade script, synthesis and equivalence of both
-levels, the slice signed off, the top placed on its floorplan within the trial target, and
-the project's own checks with their planted faults.
+models (`make model`), the full RTL of both levels (frozen), both benches with their
+figures, coverage and mutant scores, the constraints by mode, the grade script, synthesis
+and equivalence of both levels, the slice signed off, the top routed to GDS once, the
+project's own checks with their planted faults, and flat timing across the hierarchy.
 
-Open, each listed in `signoff/pending` with its figure: the top's clock tree, routing and
-sign-off; clock trunks below M5 in the slice; the top outline. Weaknesses without a fix are
-in `doc/design_review.rst` (rows L1 to L8). The RTL is not frozen yet.
+Open, each listed in `signoff/pending` with its figure: the top's timing, clock slew and
+skew, IR drop and outline; router violations of the committed top flow; clock trunks below
+M5 at both levels. Weaknesses without a fix are in `doc/design_review.rst` (rows L1 to L8).
 
 ## Building and testing
 
@@ -60,14 +69,19 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks at both levels, the
-layout flow of both levels as far as it goes, the early sign-off on each placed layout, the
+It runs the sign-off command's lock, design, bench, coverage and mutant checks at both
+levels, the slice's layout flow to its final database and the top's through detailed
+routing, the early sign-off on each placed layout, the flow gate (router violations,
+unrouted nets and slack of each level's last stage, against `signoff/pending`), the
 project's floorplan, scan, Vt and decoder-copy checks with their planted faults, and the
 equivalence of each level's last layout netlist with its RTL.
 
-Other targets: `make signoff` (every level to GDS and the whole sign-off), `make model`
-(the protocol models, outside CI), `make synth`, `make ocm_slice-route`, `make ocm_top-place`,
-`make checks`, `make pictures`.
+Other targets: `make signoff` (every level to GDS, the whole sign-off, then the project's
+routed checks: clock routing, clock slew, skew and insertion, flat timing across the
+levels, scan shift, four-state reset and the IR split), `make flat-timing`, `make model`
+(the protocol models, outside CI), `make synth`, `make ocm_slice-route`, `make ocm_top-gds`,
+`make checks`, `make pictures`. The top's supply feed points in its sign-off configuration
+are written by `scripts/bump_sources.py`.
 
 Needed tools: `signoff`, the project's sign-off command (only its SIGNOFF PASS counts as
 signed off); the synthesis, layout, simulation and equivalence tools named in
