@@ -249,9 +249,9 @@ Runs 20 to 24
    "23", "detailed route", "", "", "", "4,942 violations after the first route, 5,662 and 10,215 after two rounds of rerouting 2,112 and 1,874 nets; stopped"
    "24", "place", "-44.3", "-2.14", "+16.6", "run 23 without the 50 um bound"
    "24", "cts", "-94.3", "-26.4", "+1.2", ""
-   "24", "global route", "", "", "", "up to 153% of the tracks asked near (302.1, 2.3) um, 68 gcell edges short; 4,850 hold buffers in the last hold pass, many at scan inputs"
+   "24", "global route", "", "", "", "up to 153% of the tracks asked near (302.1, 2.3) um, 68 gcell edges short; 22,146 hold buffers in the last hold pass, against 10,272 in run 19"
    "24", "detailed route", "", "", "", "2,539 router violations after 8 iterations (end-of-line and spacing on M2 and M4), 0 unrouted nets; the extraction refused 750 nets touching others, so the stage ended without reports"
 
 In run 21 the climbs were shorted in pairs again, mostly of neighbours (``noc_climb_1`` and ``noc_climb_2``): an input's climb ends on its register's D pin and its neighbour's on a buffer, whose pins stand at other places in their cells. With the climbs routed first (run 23) 660 M7 shorts were left after the third iteration. Runs 22 and 23 were crowded in the spine centre and the south margin, where the global route of run 23 asked up to 160% of the tracks near (102.6, 2.3) um.
 
-Run 24 is the layout of the committed flow (commit 46bad4b, and f3220ca for the reports on the estimate). It did not reach fill, the final database or the GDS. Its place and clock tree figures are better than run 19's, and its route is not: the south margin and the spine centre ask for more tracks than run 19's did, and the hold repair at global route pads scan inputs although the enable is held at 0 in that step. The sign-off and the project's checks of this session were therefore run on run 19's layout (``runs/top_signoff.rst``).
+Run 24 is the layout of the committed flow (commit 46bad4b, and f3220ca for the reports on the estimate). It did not reach fill, the final database or the GDS. Its place and clock tree figures are better than run 19's, and its route is not: the south margin and the spine centre ask for more tracks than run 19's did, and the last hold pass at global route put in twice run 19's buffers, many at scan inputs, whose hold the timer checks whatever the enable's case analysis (seen on run 24's clock tree database). The sign-off and the project's checks of this session were therefore run on run 19's layout (``runs/top_signoff.rst``).
