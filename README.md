@@ -15,6 +15,14 @@ hardened slice (`ocm_slice`, placed four times, two of them mirrored) and the to
 
 The picture is the top after placement, made by `make pictures` from the layout database.
 
+![Top level routed, run 19](doc/images/ocm_top_routed.png)
+
+The second picture is top run 19 after routing, with M5 to M7 shown and the supply straps
+hidden: the climbs of the NoC ports on M7 over the two south slices, the spine between the
+slice rows, and the FCU's log macros at its east end. It was drawn by `flow/image.tcl` in
+OpenROAD from run 19's final DEF (the rule `draw` in `flow/flow.mk`, with the stage set to
+final) and scaled to 800 pixels with ImageMagick's `convert`, as `make pictures` does.
+
 ## Status
 
 The slice is **signed off**: `signoff run signoff/ocm_slice.toml` gives SIGNOFF PASS on the
