@@ -164,7 +164,7 @@ The port registers now load in every cycle on the plain tree. In run 15 ``g_port
 
 Before hold repair the tree stage found 11,757 to 13,086 hold ends in runs 14 to 18 and 12,991 in run 8, and repair stopped at its buffer limit in every one. At FF, 2,929 to 4,129 ends still miss, and 2,716 to 3,926 of them are scan hops between registers behind different gates (the six entries of each response buffer, the two skid entries and the head of each port stage). Removing the port register gate did not change that count, because those hops come from the stitch and not from the port registers.
 
-Ordering each half strip of a chain by clock gate (runs 15s, 16s and 17s) left 780 to 1,238 ends for repair, which then needed 2,972 to 5,936 buffers instead of about 23,500. SS hold closed (run 17s misses by 0.2 ps at two ends) and FF hold ended at -4.4 to -7.5 ps with 69 to 85 misses, of which at most 11 are scan hops. Chains keep their length and their ends. That order is a change to the shared scan stitch and is not in the flow. Setup moved by up to 60 ps between these placements (run 17s placed every class of path worse, the crossbar checkers at -158 ps against -90 to -97 ps elsewhere), so single runs do not separate changes smaller than that.
+Ordering each half strip of a chain by clock gate (runs 15s, 16s and 17s) left 780 to 1,238 ends for repair, which then needed 2,972 to 5,936 buffers instead of about 23,500. SS hold closed (run 17s misses by 0.2 ps at two ends) and FF hold ended at -4.4 to -7.5 ps with 69 to 85 misses, of which at most 11 are scan hops. Chains keep their length and their ends. That order was then a change to the scan stitch that both levels use; since commit fd5031f it is a setting of the top alone. Setup moved by up to 60 ps between these placements (run 17s placed every class of path worse, the crossbar checkers at -158 ps against -90 to -97 ps elsewhere), so single runs do not separate changes smaller than that.
 
 Not run
 ~~~~~~~
