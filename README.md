@@ -69,7 +69,7 @@ project's own checks with their planted faults, and flat timing across the hiera
 
 Open, each listed in `signoff/pending` with its figure: the top's timing, clock slew and
 skew, IR drop and outline; router violations of the committed top flow; clock trunks below
-M5 at both levels. Weaknesses without a fix are in `doc/design_review.rst` (rows L1 to L8).
+M5 at both levels. Weaknesses without a fix are in `doc/design_review.rst` (rows L1 to L11).
 
 ## Building and testing
 
