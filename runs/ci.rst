@@ -28,3 +28,29 @@ A second run on a fresh clone of commit 1ef27a4, with the strengthened top bench
 in about 25 minutes (14:36 to 15:01) with the same figures: slice final +18.5 ps and hold
 +4.2 ps with no router violation, top placed at -28.3 ps and hold +9.5 ps, the outline and
 the placed setup slack of the top pending. Its top mutants took 594 s.
+
+Third run: the top through detailed routing
+-------------------------------------------
+
+
+From commit f3220ca, ``make ci`` takes the top through detailed routing, and the bench
+step adds coverage at both levels. ``.ci/run`` on a fresh clone of that commit, with an
+empty build folder, a HOME of its own and 8 threads, started at 19:23. It had not ended
+when the session stopped it at about 21:15, in the top's detailed route.
+
+::
+
+    PASS  coverage     3 of 3 items passed, 52 s         (slice: lines 327 of 327, branches 112 of 112)
+    PASS  mutants      2 of 2 items passed, 174 s        (slice)
+    PASS  mutants      2 of 2 items passed, 772 s        (top)
+    PASS  coverage     3 of 3 items passed, 948 s        (top)
+    slice final: wns 18.6 ps, hold 4.8 ps, 0 router violations, 0 unrouted nets
+    top clock tree: wns -99.3 ps, tns -12.6 ns, hold +0.3 ps
+    top detailed route: 19,329 violations after the fourth iteration, 18,734 of them M7 shorts
+
+The same commit's top run 24, in the working tree, had placed and clocked otherwise
+(clock tree -94.3 ps, -26.4 ns, +1.2 ps) and ended its route at 2,539 violations, and the
+slice's final figures differ from the second run's (+18.5 ps, +4.2 ps) by a few ps. So the
+layout does not repeat exactly between these runs, although the thread count is pinned.
+The 180-minute limit was not reached, and the flow gate, the checks and the equivalence
+of the layout netlists did not run in this CI run.

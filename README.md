@@ -44,7 +44,7 @@ a report, a review or a failing test, recorded in `runs/`.
 | idle read latency, slice | at most 6 cycles | 6 | slice sign-off, commit 9c80780 |
 | mutants caught, slice bench | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `runs/bench.rst`, commit d6688d8 |
 | mutants caught, top bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off mutants, RTL of cbc8b00 |
-| coverage, lines and branches | 90% at each level | top 99.6% and 97.8%; slice passes | sign-off coverage, RTL of cbc8b00 |
+| coverage, lines and branches | 90% at each level | top 99.6% and 97.8%, slice 100% and 100% | sign-off coverage, RTL of cbc8b00 (slice in the CI run of f3220ca) |
 | slice setup and hold slack, every mode at SS and FF | at least 0 | +8.8 ps, +3.6 ps | slice sign-off |
 | slice static IR drop | 0.6% | 0.588% | slice sign-off |
 | slice clock-pin slew, skew, latency | 60 ps, 60 ps, about 300 ps | 32.2 ps at TT (57.8 ps at SS), 28.8 ps, 238 ps | slice sign-off, slice run G |
@@ -83,6 +83,12 @@ routing, the early sign-off on each placed layout, the flow gate (router violati
 unrouted nets and slack of each level's last stage, against `signoff/pending`), the
 project's floorplan, scan, Vt and decoder-copy checks with their planted faults, and the
 equivalence of each level's last layout netlist with its RTL.
+
+The last full CI pass was at commit 1ef27a4, when CI took the top only to placement. A
+run of the present CI on a clean clone of commit f3220ca passed its bench, coverage and
+mutant steps and the slice's layout, and was stopped in the top's detailed route, about
+110 minutes in (`runs/ci.rst`). Until the top routes clean, CI is expected to pass only on
+the pending rows for the top's flow gate.
 
 Other targets: `make signoff` (every level to GDS, the whole sign-off, then the project's
 routed checks: clock routing, clock slew, skew and insertion, flat timing across the
