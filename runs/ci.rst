@@ -36,7 +36,7 @@ Third run: the top through detailed routing
 From commit f3220ca, ``make ci`` takes the top through detailed routing, and the bench
 step adds coverage at both levels. ``.ci/run`` on a fresh clone of that commit, with an
 empty build folder, a HOME of its own and 8 threads, started at 19:23. It had not ended
-when the session stopped it at about 21:15, in the top's detailed route.
+when it was stopped at 21:05, in the top's detailed route.
 
 ::
 
@@ -46,7 +46,8 @@ when the session stopped it at about 21:15, in the top's detailed route.
     PASS  coverage     3 of 3 items passed, 948 s        (top)
     slice final: wns 18.6 ps, hold 4.8 ps, 0 router violations, 0 unrouted nets
     top clock tree: wns -99.3 ps, tns -12.6 ns, hold +0.3 ps
-    top detailed route: 19,329 violations after the fourth iteration, 18,734 of them M7 shorts
+    top detailed route: 19,329 violations after the fourth iteration, 18,734 of them M7 shorts;
+                        19,181 after the sixth
 
 The same commit's top run 24, in the working tree, had placed and clocked otherwise
 (clock tree -94.3 ps, -26.4 ns, +1.2 ps) and ended its route at 2,539 violations, and the

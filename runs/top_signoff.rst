@@ -2,7 +2,7 @@ Top sign-off
 ============
 
 
-The top has been through the sign-off command once, on the layout of top run 19 (flow of commit d952a4a, RTL of cbc8b00, slice views and GDS of commit 9c80780). The configuration was ``signoff/ocm_top.toml`` of commit 0e9d855 with its ``[files]`` pointed at copies of run 19's final DEF, GDS and netlist; that copy is not committed. The run was ``signoff run ... -j 4``, the whole command with no ``--only``. It was stopped after 6,000 s while the DRC deck was on window 85 of 432, at about 20 windows an hour, so it wrote no verdict and no report.json. A second run with ``--only clocks,sdc,constrained,exceptions,levels,goals`` on the same layout followed; its lines are below where it ended in the session.
+The top has been through the sign-off command once, on the layout of top run 19 (flow of commit d952a4a, RTL of cbc8b00, slice views and GDS of commit 9c80780). The configuration was ``signoff/ocm_top.toml`` of commit 0e9d855 with its ``[files]`` pointed at copies of run 19's final DEF, GDS and netlist; that copy is not committed. The run was ``signoff run ... -j 4``, the whole command with no ``--only``. It was stopped after 6,000 s while the DRC deck was on window 85 of 432, at about 20 windows an hour, so it wrote no verdict and no report.json. A second run with ``--only clocks,sdc,constrained,exceptions,levels,goals -j 3`` on the same layout followed. It was stopped after about 100 minutes, while its timing audit at SS in func mode was still running, and printed no check, so those six checks have no result either.
 
 Every check that ended
 ----------------------

@@ -87,7 +87,7 @@ equivalence of each level's last layout netlist with its RTL.
 The last full CI pass was at commit 1ef27a4, when CI took the top only to placement. A
 run of the present CI on a clean clone of commit f3220ca passed its bench, coverage and
 mutant steps and the slice's layout, and was stopped in the top's detailed route, about
-110 minutes in (`runs/ci.rst`). Until the top routes clean, CI is expected to pass only on
+100 minutes in (`runs/ci.rst`). Until the top routes clean, CI is expected to pass only on
 the pending rows for the top's flow gate.
 
 Other targets: `make signoff` (every level to GDS, the whole sign-off, then the project's
