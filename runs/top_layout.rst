@@ -254,4 +254,4 @@ Runs 20 to 24
 
 In run 21 the climbs were shorted in pairs again, mostly of neighbours (``noc_climb_1`` and ``noc_climb_2``): an input's climb ends on its register's D pin and its neighbour's on a buffer, whose pins stand at other places in their cells. With the climbs routed first (run 23) 660 M7 shorts were left after the third iteration. Runs 22 and 23 were crowded in the spine centre and the south margin, where the global route of run 23 asked up to 160% of the tracks near (102.6, 2.3) um.
 
-Run 24 is the layout of the committed flow (commit 46bad4b, and f3220ca for the reports on the estimate). It did not reach fill, the final database or the GDS. Its place and clock tree figures are better than run 19's, and its route is not: the south margin and the spine centre ask for more tracks than run 19's did, and the last hold pass at global route put in twice run 19's buffers, many at scan inputs, whose hold the timer checks whatever the enable's case analysis (seen on run 24's clock tree database). The sign-off and the project's checks of this session were therefore run on run 19's layout (``runs/top_signoff.rst``). One further ``detailed_route`` call of up to 12 iterations on run 24's routed database, outside the flow, took the violations from 2,539 to 1,198 in 536 s on 4 threads and then stopped: the router reported that it gave up on the same cells, pins and layers as the call before, and asked for a lower density, more padding, a larger die or more layers there.
+Run 24 is the layout of the committed flow (commit 46bad4b, and f3220ca for the reports on the estimate). It did not reach fill, the final database or the GDS. Its place and clock tree figures are better than run 19's, and its route is not: the south margin and the spine centre ask for more tracks than run 19's did, and the last hold pass at global route put in twice run 19's buffers, many at scan inputs, whose hold the timer checks whatever the enable's case analysis (seen on run 24's clock tree database). The sign-off and the project's checks on a routed top were therefore run on run 19's layout (``runs/top_signoff.rst``). One further ``detailed_route`` call of up to 12 iterations on run 24's routed database, outside the flow, took the violations from 2,539 to 1,198 in 536 s on 4 threads and then stopped: the router reported that it gave up on the same cells, pins and layers as the call before, and asked for a lower density, more padding, a larger die or more layers there.

@@ -59,7 +59,7 @@ IR drop
 ~~~~~~~
 
 
-The power check used the bump feed points of ``scripts/bump_sources.py`` (84 VDD and 72 VSS bumps, four points each) and each slice at its own run's 135.1 mW. In ``ir/VDD.voltage.csv`` the drop at the top's own cells is 0.3 to 1.7% in the north rows, 2 to 4% in the spine and up to 7.8% in the south margin near x = 100 to 200 um; the worst points are at the slices, where their current enters the top's grid. The top's grid has no drop analysis of its own before this run, and its M7 straps over the slices (0.544 um at a 12.3 um pitch) and the south margin's rails are the first suspects. Not changed in this session.
+The power check used the bump feed points of ``scripts/bump_sources.py`` (84 VDD and 72 VSS bumps, four points each) and each slice at its own run's 135.1 mW. In ``ir/VDD.voltage.csv`` the drop at the top's own cells is 0.3 to 1.7% in the north rows, 2 to 4% in the spine and up to 7.8% in the south margin near x = 100 to 200 um; the worst points are at the slices, where their current enters the top's grid. The top's grid has no drop analysis of its own before this run, and its M7 straps over the slices (0.544 um at a 12.3 um pitch) and the south margin's rails are the first suspects. The grid is unchanged since.
 
 The project's own checks on run 19
 ----------------------------------
