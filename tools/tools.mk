@@ -41,6 +41,13 @@ LEC_LAYOUT_JOB = sed -e "s|@TOP@|$(1)|" \
   -e "s|@LIBERTY@|$(subst $(lec_space),$(lec_comma) ,$(patsubst %,'%',$(3)))|" \
   -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(4) && echo dont_care || echo free)|" \
   tools/lec_layout.yaml > $(5)
+# against the level's synthesized netlist, register by register (no mode named):
+# $(call LEC_LAYOUT_GATES_JOB,top,clocks,liberty files,job)
+LEC_LAYOUT_GATES_JOB = sed -e "s|@TOP@|$(1)|" \
+  -e "s|@CLOCKS@|$(subst $(lec_space),$(lec_comma) ,$(patsubst %,'%',$(2)))|" \
+  -e "s|@CONTROL_RULE@|$(if $(word 2,$(2)),off,on)|" \
+  -e "s|@LIBERTY@|$(subst $(lec_space),$(lec_comma) ,$(patsubst %,'%',$(3)))|" \
+  tools/lec_layout_gates.yaml > $(4)
 LEC_LAYOUT_RUN = $(LEC) --config job.yaml
 LEC_VERSION = $(LEC) --version
-LEC_LAYOUT_SCRIPTS = tools/lec_layout.yaml tools/tools.mk
+LEC_LAYOUT_SCRIPTS = tools/lec_layout.yaml tools/lec_layout_gates.yaml tools/tools.mk
