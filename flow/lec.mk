@@ -14,6 +14,16 @@ LEC_BOXES_ocm_top := ocm_slice
 # scan is compared in functional mode, so the chain outputs have no counterpart in the rtl
 LEC_DROPPED_OUTPUTS := scan_out
 
+# What a level's last layout netlist is proved equal to. rtl: the rtl itself.
+# synth: the level's synthesized netlist, register by register, which the
+# synthesis's own check proves equal to the rtl (build/LEVEL/synth/lec.log),
+# so that the two proofs chain. The top's copies of equal registers leave the
+# check from the rtl with no relation between the registers once layout has
+# edited the netlist (inconclusive after 857 s on top run 24's route), where
+# the synthesized netlist is a match by name.
+LEC_GOLDEN_ocm_slice := rtl
+LEC_GOLDEN_ocm_top := synth
+
 LEC_LIBERTY := $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*))) \
   $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
@@ -26,11 +36,11 @@ lec_source = $(shell ls -t $(BUILD)/$(1)/layout/final.v $(BUILD)/$(1)/layout/rou
 define lec_layout_rules
 $(1)_lec := $(BUILD)/$(1)/lec_layout
 
-$$($(1)_lec)/inputs.sums: FORCE
+$$($(1)_lec)/inputs.sums: $(if $(filter synth,$(LEC_GOLDEN_$(1))),$(BUILD)/$(1)/synth/lec.log) FORCE
 	@mkdir -p $$(@D)
 	@test -n "$$(call lec_source,$(1))" || { echo "FAIL $(1)-lec-layout: no final netlist or routed database"; exit 1; }
 	@{ $(SYNTH_VERSION); $(LEC_VERSION); sha256sum designs/$(1).json $$(call design_files,$(1)) $(LEC_SCRIPTS) \
-	  $(LEC_LIBERTY) $$(call lec_source,$(1)); } > $$@.new
+	  $(LEC_LIBERTY) $$(call lec_source,$(1)) $(if $(filter synth,$(LEC_GOLDEN_$(1))),$(BUILD)/$(1)/synth/netlist.v); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $$($(1)_lec)/lec.log: $$($(1)_lec)/inputs.sums
@@ -48,9 +58,16 @@ $$($(1)_lec)/lec.log: $$($(1)_lec)/inputs.sums
 	  $(addprefix --port ,$(LEC_DROPPED_OUTPUTS))
 
 # reference and job
+ifeq ($(LEC_GOLDEN_$(1)),synth)
+	$(PYTHON) scripts/drop_outputs.py $(BUILD)/$(1)/synth/netlist.v $$(@D)/in/golden.v --top $(1) \
+	  $(addprefix --port ,$(LEC_DROPPED_OUTPUTS))
+	cp $(BUILD)/$(1)/synth/ref.v.boxes $$(@D)/in/golden.v.boxes
+	$$(call LEC_LAYOUT_GATES_JOB,$(1),$(LEC_CLOCKS_$(1)),$(LEC_LIBERTY),$$(@D)/job.yaml)
+else
 	$$(call LEC_LAYOUT_REF,$(1),$(LEC_BOXES_$(1)),$(LEC_DROPPED_OUTPUTS),$(LEC_LIBERTY),$$(call design_files,$(1)),$$(@D)/in) \
 	  > $$(@D)/ref.log 2>&1 || { tail -20 $$(@D)/ref.log; exit 1; }
 	$$(call LEC_LAYOUT_JOB,$(1),$(LEC_CLOCKS_$(1)),$(LEC_LIBERTY),$$(@D)/in/ref.findings,$$(@D)/job.yaml)
+endif
 
 # The check refuses inputs in its working folder and paths through a link, so it
 # runs in the real folder with its inputs in in/.
