@@ -120,6 +120,11 @@ if {[llength $macro_clock_pins]} {
   global_connect
 }
 
+# scan chains taken leaf by leaf, where a level asks for it
+if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
+  source $::env(FLOW_DIR)/scan_leaf_order.tcl
+}
+
 # a clock net that reaches only buffers, inverters and clock gates is a trunk
 set trunks 0
 foreach net [$block getNets] {
@@ -149,6 +154,7 @@ free_scan_enable
 estimate_parasitics -placement
 apply_cell_rules 1
 repair_timing -setup -skip_pin_swap
+apply_hold_cell_rules
 repair_timing -hold -hold_margin $hold_margin
 apply_cell_rules
 detailed_placement

@@ -35,6 +35,7 @@ if {![info exists scan_enable_free] || !$scan_enable_free} {
 }
 apply_cell_rules 1
 repair_timing -setup -skip_pin_swap
+apply_hold_cell_rules
 repair_timing -hold -hold_margin $hold_margin
 apply_cell_rules
 detailed_placement

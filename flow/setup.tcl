@@ -113,6 +113,15 @@ set hold_margin 0
 # small-drive cells crowd the pin tracks, and RVT stays out of repair so that
 # the only RVT cells are the instantiated clock gates; SLVT only where a step
 # repairs timing
+# hold repair may also take the delay cells that a level names, which
+# otherwise fall under the small-drive rule: one delay cell stands for a
+# chain of small buffers
+proc apply_hold_cell_rules {} {
+  if {[info exists ::hold_delay_cells]} {
+    unset_dont_use $::hold_delay_cells
+  }
+}
+
 proc apply_cell_rules {{slvt 0}} {
   unset_dont_use *_ASAP7_75t_*
   set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* *_ASAP7_75t_R}

@@ -18,6 +18,14 @@ set max_chain_flops 1500
 set scan_order_by_gate 1
 set sync_pattern *_sync.meta*
 
+# after the clock tree each chain is taken leaf by leaf, so that a scan hop
+# seldom runs between two leaves of the tree (flow/scan_leaf_order.tcl)
+set scan_order_by_leaf 1
+
+# hold repair takes the LVT delay cells: in run 24 it put in over 15,000
+# buffers, 10,667 of them driving another hold buffer
+set hold_delay_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # clock tree
 set clock_layers M5-M7
 set clock_root_buffer BUFx16f_ASAP7_75t_L
