@@ -151,7 +151,7 @@ layout-gds: $(foreach level,$(LEVELS),$(level)-gds)
 # the slice seen from the top: pin and blockage view, and one timing view a
 # corner, each written in a session with that corner alone
 $(BLOCK_VIEWS)/abstract.sums: $(ocm_slice_dir)/$(VIEW_STAGE).odb $(wildcard $(ocm_slice_dir)/$(VIEW_STAGE).spef) \
-    $(SDC_ocm_slice) $(FLOW)/abstract.tcl \
+    $(SDC_ocm_slice) $(FLOW)/abstract.tcl $(FLOW)/m6_bands.tcl \
     $(COMMON_SCRIPTS) FORCE
 	$(stamp)
 $(SLICE_VIEWS) &: $(BLOCK_VIEWS)/abstract.sums
