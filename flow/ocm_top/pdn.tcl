@@ -20,7 +20,14 @@ set_voltage_domain -power VDD -ground VSS
 # core grid
 # M5 and M6 as in the slices, M6 pairs in the free tracks between the bands;
 # M7 crosses the slices' M6 supply pins; M8 and M9 carry only power, M9 at a
-# bump pitch of 50 um a rail
+# bump pitch of 50 um a rail. M7 to M9 have 0.4 ohm a square, so the upper
+# straps are wide: M8 at its largest width of 2 um with a strap of each rail
+# every 12.5 um, and M9 at 4 um under each bump column, 2.5 times the metal of
+# the 1.6 um straps of top run 19. An analysis of run 19's layout with the
+# slices' current entering all over their pins gave 2.4% of drop on VDD and
+# 3.6% on VSS with its straps, and 1.9% and 3.1% with its M8 and M9 straps
+# widened to 4 um; the rest lay at a cluster of clock buffers beside the
+# centre channel.
 set m6_width 0.288
 set m6_spacing [expr {($band_period - $band_width - 2 * $m6_width) / 3}]
 set free_centre [expr {$slice_mid + $band_period / 2}]
@@ -37,7 +44,8 @@ set m5_spacing [expr {$band_period / 2 - $m5_width}]
 set m7_width 0.544
 set m7_pitch [expr {2 * $band_period}]
 set bump_pitch 50.0
-set upper_width 1.6
+set m8_width 2.0
+set m9_width 4.0
 
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -48,9 +56,9 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
   -pitch $band_period -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
-add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing [expr {$bump_pitch / 4 - $upper_width}] \
-  -pitch [expr {$bump_pitch / 2}] -offset [expr {$bump_pitch / 8}]
-add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing [expr {$bump_pitch / 2 - $upper_width}] \
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$bump_pitch / 8 - $m8_width}] \
+  -pitch [expr {$bump_pitch / 4}] -offset [expr {$bump_pitch / 16}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
   -pitch $bump_pitch -offset [expr {$bump_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
