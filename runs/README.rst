@@ -32,6 +32,10 @@ run, with the paths or report lines behind it, is in the file named in the first
    "top_signoff.rst", "d952a4a, configuration of 0e9d855", "top", "sign-off of run 19, stopped in drc", "-128.3", "-19,950", "-77.1", "", "not reached", "135,049", "20,826"
    "top_layout.rst, run 24", "46bad4b", "top", "cts", "-94.3", "-26,394", "+1.2", "", "", "", ""
    "top_layout.rst, run 24", "46bad4b", "top", "detailed route", "", "", "", "153% near the south margin", "2,539", "", ""
+   "top_layout.rst, run 25", "working tree before 5a1e87a", "top", "detailed route", "-362.1 (estimate)", "-164,725", "-11.2 (estimate)", "", "43,705", "143,800", "21,451"
+   "top_layout.rst, run 26", "working tree before 5a1e87a", "top", "detailed route, stopped", "", "", "", "", "about 42,000", "", ""
+   "top_layout.rst, run 27a", "working tree before 5a1e87a", "top", "detailed route, stopped", "", "", "", "", "19,699", "", ""
+   "top_layout.rst, run 27b", "working tree before 5a1e87a", "top", "detailed route, stopped", "", "", "", "", "24,465", "", ""
 
 Slack is the worst setup and hold slack over SS and FF where the stage is extracted. TNS is in ps.
 Cell area is in um2, without fill and taps. A blank field was not measured in that run.

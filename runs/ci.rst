@@ -55,3 +55,29 @@ slice's final figures differ from the second run's (+18.5 ps, +4.2 ps) by a few 
 layout does not repeat exactly between these runs, although the thread count is pinned.
 The 180-minute limit was not reached, and the flow gate, the checks and the equivalence
 of the layout netlists did not run in this CI run.
+
+Fourth run: the top's layout equivalence
+----------------------------------------
+
+
+CI on commit c797aec (the flow of f3220ca) failed after 7,658 s with exit code 2. Its
+output ended in the equivalence of the layout netlists: the slice's passed, and the top's
+routed netlist, checked against the RTL, ended as inconclusive after 855 s:
+
+::
+
+    FAIL outline       die 592.272 x 352.700 um, 1.679:1 (target 2.0:1 within 10%)
+    PENDING ocm_top.outline
+    PASS scan_chains   56 of 56 scan outputs traced to their scan inputs, 16 with flops of this level (16 set), 40 through hardened slices
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, ...
+    FAIL ocm_top-lec-layout: exit 2, see build/ocm_top/lec_layout/lec.run
+
+The same check on top run 24's routed database in the working tree ended the same way
+after 857 s, and with the two resets named it used up its share of the budget after
+1,707 s. The top's routed netlist is now compared with the top's synthesized netlist,
+register by register, and that netlist with the RTL by the synthesis's own check, which
+the layout check waits for (commit a5f88f3): 25 s and 5 s with four threads on run 25's
+routed database, and exit code 1 on a copy with one AND gate made an OR.
+
+So that CI run had taken the top through detailed routing, the flow gate and the checks
+within 7,658 s, under the 180-minute limit.

@@ -255,3 +255,21 @@ Runs 20 to 24
 In run 21 the climbs were shorted in pairs again, mostly of neighbours (``noc_climb_1`` and ``noc_climb_2``): an input's climb ends on its register's D pin and its neighbour's on a buffer, whose pins stand at other places in their cells. With the climbs routed first (run 23) 660 M7 shorts were left after the third iteration. Runs 22 and 23 were crowded in the spine centre and the south margin, where the global route of run 23 asked up to 160% of the tracks near (102.6, 2.3) um.
 
 Run 24 is the layout of the committed flow (commit 46bad4b, and f3220ca for the reports on the estimate). It did not reach fill, the final database or the GDS. Its place and clock tree figures are better than run 19's, and its route is not: the south margin and the spine centre ask for more tracks than run 19's did, and the last hold pass at global route put in twice run 19's buffers, many at scan inputs, whose hold the timer checks whatever the enable's case analysis (seen on run 24's clock tree database). The sign-off and the project's checks on a routed top were therefore run on run 19's layout (``runs/top_signoff.rst``). One further ``detailed_route`` call of up to 12 iterations on run 24's routed database, outside the flow, took the violations from 2,539 to 1,198 in 536 s on 4 threads and then stopped: the router reported that it gave up on the same cells, pins and layers as the call before, and asked for a lower density, more padding, a larger die or more layers there.
+
+Runs 25 to 27
+~~~~~~~~~~~~~
+
+Runs 25 to 27 tried four changes on top of the committed flow of run 24, each built by ``make ocm_top-route`` with the slice views of the slice's final database (run G of ``runs/slice_layout.rst``): the scan chains taken leaf by leaf after the tree (``flow/scan_leaf_order.tcl``), the LVT delay cells ``HB2`` to ``HB4`` for hold repair, the slice's supply pins described in pieces of 6.144 um, and wider M8 and M9 straps (the last two for the drop, ``runs/top_power.rst``). Runs 25b and 27b ran from a second working copy with their own build folder.
+
+.. csv-table::
+   :header: "Run", "Changes", "Threads", "Place WNS (ps)", "Tree WNS (ps)", "Tree hold buffers", "Global route", "Detailed route"
+
+   "25", "leaf order, pins in pieces, wide M8 and M9", "8", "-53.4", "-119.2", "340 + 2,116", "setup -624.0 before repair; hold -105.0 ps; 1,255 + 40 + 3,873 + 24,388 hold buffers", "43,705 violations after 8 iterations, 26,900 of them shorts, most of the NoC request data nets on M6 in the south margin west of x = 100 um; 2 unrouted nets; extraction refused 5,008 faults"
+   "25b", "run 25 and trunk cells at most 80 um apart", "6", "", "-86.7", "1,385 + 3,243", "setup -626.3 before repair; 4,054 + 130 + 1 + 4,015 + 24,187 hold buffers", "stopped at about 30,000 violations in the third iteration"
+   "26", "run 25 and the delay cells", "8", "-53.4", "-119.2", "340 + 1,616", "setup -573.8 before repair, -219.3 after; 284 + 10,311 hold cells; 12,551 hold cells in all, 8,223 of them delay cells", "stopped at about 42,000 violations in the fourth iteration, 12,490 of the 13,656 reported on M7, shorts between climbs"
+   "27a", "pins in pieces, wide M8 and M9 (neither hold change)", "8", "-53.4", "-122.4", "304 + 3,697", "setup -489.8 before repair; 746 + 3 + 3,728 + 8,612 hold buffers", "stopped at 19,699 violations after the fifth iteration, 19,305 of 19,727 reported on M7, shorts between climbs"
+   "27b", "leaf order and delay cells with run 24's slice views and grid", "6", "-44.3", "-138.0", "2,264 + 1,436", "setup -631.8 before repair; hold -100.9 ps; 683 + 2 + 3,917 hold cells", "stopped at 24,465 violations after the fifth iteration, 11,065 of 12,041 reported on M7, shorts between climbs"
+
+Run 27b placed exactly as run 24 did (-44.3 ps), so the placement repeats where its inputs do. From the tree on the runs scatter: the first hold pass of the tree put in 340 buffers in run 26 and 2,264 in run 27b, both with the leaf order and the delay cells. The leaf order took the hops between two leaves from 4,667 to 1,989 (run 26) and from 4,620 to 1,951 (run 27b). With the delay cells the hold cells after global route were 12,551 (run 26), against 17,090 buffers without them in run 27a and about 32,000 in run 25 (the counts of the tree and route stages together).
+
+None of the five routed. In runs 26, 27a and 27b the climbs over the south slices were shorted in pairs on M7 again, as in runs 8 and 21, in run 25 the request data nets in the south margin. The climbs' ends are the same in every run (the port registers and pin buffers are placed by the floorplan, and run 19's climbs have the same 1,151 neighbours whose order differs between the two ends), so the router's own course decides whether the pairs come apart: run 19 came apart after twelve iterations and run 24 had few such shorts, where these runs held 20,000 to 45,000 violations from the second iteration on. Neither the grid and pin change (run 27a) nor the hold changes (run 27b) is free of them, so this record does not tell which, if either, makes them likelier. The runs were stopped to leave time for a CI run of the committed flow.
