@@ -273,3 +273,20 @@ Runs 25 to 27 tried four changes on top of the committed flow of run 24, each bu
 Run 27b placed exactly as run 24 did (-44.3 ps), so the placement repeats where its inputs do. From the tree on the runs scatter: the first hold pass of the tree put in 340 buffers in run 26 and 2,264 in run 27b, both with the leaf order and the delay cells. The leaf order took the hops between two leaves from 4,667 to 1,989 (run 26) and from 4,620 to 1,951 (run 27b). With the delay cells the hold cells after global route were 12,551 (run 26), against 17,090 buffers without them in run 27a and about 32,000 in run 25 (the counts of the tree and route stages together).
 
 None of the five routed. In runs 26, 27a and 27b the climbs over the south slices were shorted in pairs on M7 again, as in runs 8 and 21, in run 25 the request data nets in the south margin. The climbs' ends are the same in every run (the port registers and pin buffers are placed by the floorplan, and run 19's climbs have the same 1,151 neighbours whose order differs between the two ends), so the router's own course decides whether the pairs come apart: run 19 came apart after twelve iterations and run 24 had few such shorts, where these runs held 20,000 to 45,000 violations from the second iteration on. Neither the grid and pin change (run 27a) nor the hold changes (run 27b) is free of them, so this record does not tell which, if either, makes them likelier. The runs were stopped to leave time for a CI run of the committed flow.
+
+Run 28: climbs that keep one order at both ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The climbs' ends differ in order: in run 19, among neighbours up to 60 apart, 1,228 pairs
+were swapped by up to 0.5 um and 1,190 by 0.5 to 2 um between the pin buffers and the spine.
+Run 28 (a working copy of commit 2919939, 6 threads) placed the spine groups and the pin
+buffers in pin order, each climb's pin at least two M7 tracks east of the one before, which
+left no swapped pair in the floorplan. It placed at -164.2 ps (run 26: -53.4 ps), clocked at
+-139.0 ps and left global route with 874 + 2 + 3,741 + 6,524 hold cells, and its detailed
+route stood at 20,675 violations after the fifth iteration, again mostly M7 shorts between
+climbs, spread along the whole height of the slices. It was stopped there. So the swapped
+ends were not the cause of the shorts, and the change was not kept.
+
+The CI run of commit 2919939 on a clean clone (``runs/ci.rst``) ended the
+top's detailed route at 14,463 violations, with 6 signal nets left without wire, all of
+them between hold buffers and NoC pin buffers in the south margin.

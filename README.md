@@ -30,7 +30,8 @@ layout of commit 9c80780 (`runs/slice_signoff.rst`). The top is **not signed off
 been taken through routing, fill and the GDS merge (top run 19, commit d952a4a, 0 router
 violations), and a whole sign-off run on that layout failed on timing, IR drop, clock slew
 and four faults of the flow that have been mended since (`runs/top_signoff.rst`). The flow
-as committed now routes the top with router violations left (top run 24). So the design as a
+as committed routes the top with router violations left (top runs 24 to 28: 2,539 to about
+42,000, most of them M7 shorts between the NoC climbs over the slices). So the design as a
 whole is not signed off. Figures come from the runs named in the last column, recorded in
 `runs/`.
 
@@ -51,9 +52,9 @@ a report, a review or a failing test, recorded in `runs/`.
 | slice outline and utilization | 2:1 at 62% | 278.2 x 140.3 um, 62.31% | slice sign-off |
 | top setup and hold, sign-off | at least 0 | -128.3 ps at SS, -77.1 ps at FF | top sign-off trial, run 19 |
 | top setup and hold, flat across the levels | at least 0 | -133.9 ps and -53.9 ps at SS (func) | own flat timing, run 19 |
-| top router violations | none | 0 (run 19); run 24: see `runs/top_layout.rst` | top runs 19 and 24 |
+| top router violations | none | 0 (run 19); committed flow 2,539 (run 24) to about 42,000 (run 26) | top runs 19 to 28, `runs/top_layout.rst` |
 | top clock-pin slew | 60 ps | 192 ps at SS | own check and sign-off, run 19 |
-| top static IR drop | 2.4% | 13.4% VDD, 16.3% VSS | top sign-off trial, run 19 |
+| top static IR drop | 2.4% | 13.4% VDD, 16.3% VSS; 1.87% and 3.06% by the project's probe on run 19's layout with the slice pins in pieces and its M8 and M9 widened to the present flow's metal, not signed | top sign-off trial, run 19; `runs/top_power.rst` |
 | top outline | about 2:1 | 592.3 x 352.7 um, 1.68:1 | top runs 8 to 24 |
 | SLVT share | at most 32% of instances | slice 8.6%, top 14.5% | slice run G, top run 19 |
 | reserved M6 tracks empty | no wire or via | slice none on 736 tracks, top none on 1,472 | own check, slice run G, top run 19 |
