@@ -81,3 +81,35 @@ routed database, and exit code 1 on a copy with one AND gate made an OR.
 
 So that CI run had taken the top through detailed routing, the flow gate and the checks
 within 7,658 s, under the 180-minute limit.
+
+Fifth run: the committed flow of commit 2919939
+-----------------------------------------------
+
+
+``.ci/run`` on a fresh clone of commit 2919939, with an empty build folder, an empty HOME
+and 8 threads, took 4,430 s up to the flow gate, which failed:
+
+::
+
+    PASS  bench        16 of 16 items passed, 196 s       (top)
+    PASS ocm_slice.flow_setup stage final, wns 18.6 ps
+    PASS ocm_slice.flow_hold stage final, hold wns 4.8 ps
+    PASS ocm_slice.flow_drc 0 router violations
+    PASS ocm_slice.flow_unrouted 0 unrouted nets
+    PENDING ocm_top.flow_setup stage route, wns -215.8 ps
+    PASS ocm_top.flow_hold stage route, hold wns 1.5 ps
+    PENDING ocm_top.flow_drc 14463 router violations
+    FAIL ocm_top.flow_unrouted 6 unrouted nets
+    FAIL flow-gate: ocm_top
+
+The top's route left 6 signal nets without wire, between hold buffers and NoC pin buffers
+in the south margin, which the pending list did not name. With the row
+``ocm_top.flow_unrouted`` added to the clone's pending list, the rest of ``make ci``
+(``make flow-gate checks check-faults lec-layout THREADS=8``) passed in the same clone in
+108 s: 106 PASS lines, the four pending top items, the planted faults failing as meant
+(the outline and IR split lines marked FAIL are those planted cases and the pending
+outline), and the layout equivalence of both levels (the top's chained through its
+synthesized netlist, 5 s). The top's timing figures are the global route's estimate,
+since the extraction refused the shorts. Of the 14,463 router violations most lie in the
+south margin and in the spine west of the centre (M2, M4 and M6 end-of-line and shorts);
+58 pairs of climbs share one M7 track over the whole height of a slice.
