@@ -50,7 +50,7 @@ endef
 define level_rules
 $(1)_dir := $(BUILD)/$(1)/layout
 
-$$($(1)_dir)/floorplan.sums: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW)/$(1)/floorplan.tcl \
+$$($(1)_dir)/floorplan.sums: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW)/$(1)/floorplan.tcl $(FLOW)/$(1)/settings.tcl \
     $(FLOORPLAN_SCRIPTS) $(COMMON_SCRIPTS) $(if $(BLOCKS_$(1)),$(SLICE_VIEWS)) FORCE
 	$$(stamp)
 $$($(1)_dir)/floorplan.odb: $$($(1)_dir)/floorplan.sums
