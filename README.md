@@ -86,10 +86,11 @@ project's floorplan, scan, Vt and decoder-copy checks with their planted faults,
 equivalence of each level's last layout netlist with its RTL.
 
 The last full CI pass was at commit 1ef27a4, when CI took the top only to placement. A
-run of the present CI on a clean clone of commit f3220ca passed its bench, coverage and
-mutant steps and the slice's layout, and was stopped in the top's detailed route, about
-100 minutes in (`runs/ci.rst`). Until the top routes clean, CI is expected to pass only on
-the pending rows for the top's flow gate.
+run of `.ci/run` on a clean clone of commit 2919939 (the present flow) reached the flow
+gate in 4,430 s and failed there on 6 unrouted nets of the top, which
+`signoff/pending` now lists; the rest of `make ci` then passed in that clone in 108 s
+(`runs/ci.rst`). CI passes only on the pending rows for the top's flow gate until the top
+routes clean.
 
 Other targets: `make signoff` (every level to GDS, the whole sign-off, then the project's
 routed checks: clock routing, clock slew, skew and insertion, flat timing across the
