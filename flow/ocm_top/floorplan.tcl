@@ -40,9 +40,9 @@ set side_margin [snap_down 12.0 0.144]
 set channel $side_margin
 set north_margin [expr {2 * $row_height}]
 
-# the south margin holds a buffer for every NoC pin, half filling its rows,
-# since nothing can stand on the 140 um of M7 up to the spine; it ends on the
-# M6 track grid
+# the south margin holds a buffer for every NoC pin, filling its rows to the
+# share that the level sets (half unless set), since nothing can stand on the
+# 140 um of M7 up to the spine; it ends on the M6 track grid
 set noc_pins 0
 foreach bterm [$block getBTerms] {
   if {[string match noc* [$bterm getName]]} {
@@ -51,7 +51,8 @@ foreach bterm [$block getBTerms] {
 }
 set port_buffer [$db findMaster BUFx6f_ASAP7_75t_L]
 set buffer_width [expr {[$port_buffer getWidth] / double($dbu)}]
-set buffer_rows [expr {int(ceil(2.0 * $noc_pins * $buffer_width / (2 * $slice_width + $channel)))}]
+set margin_fill [expr {[info exists margin_buffer_fill] ? $margin_buffer_fill : 0.5}]
+set buffer_rows [expr {int(ceil($noc_pins * $buffer_width / $margin_fill / (2 * $slice_width + $channel)))}]
 set south_margin [snap_up [expr {2 * $row_height + $buffer_rows * $row_height + $halo}] [expr {2 * 0.032}]]
 
 # spine height

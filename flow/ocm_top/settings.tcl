@@ -2,7 +2,12 @@
 # the scan-swapped cells grow by about a third through repair, hold buffers
 # and the clock tree, and the spine is sized for that at 60% density
 set spine_growth 1.3
-set spine_density 0.60
+set spine_density 0.55
+
+# the NoC pin buffers fill a fifth of the south margin's rows: the margin of
+# half-filled rows (3.0 um) and the spine at 60% were where the committed
+# flow's routes kept most of their violations (runs 24 to 28)
+set margin_buffer_fill 0.2
 
 # placement
 set place_density 0.68
