@@ -290,3 +290,24 @@ ends were not the cause of the shorts, and the change was not kept.
 The CI run of commit 2919939 on a clean clone (``runs/ci.rst``) ended the
 top's detailed route at 14,463 violations, with 6 signal nets left without wire, all of
 them between hold buffers and NoC pin buffers in the south margin.
+
+Run 29: a taller south margin and a looser spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most of the violations of the committed flow's routes lay in the south margin, where the
+pin buffers half filled rows 3.0 um high under two M6 supply straps, and in the spine west
+of the centre. Run 29 (the working tree that became commit 23b8132, built by ``make ocm_top-route THREADS=8`` and
+``make ocm_top-gds``) lets the pin buffers fill a fifth of the margin's rows, which makes
+the margin 4.9 um high, and sizes the spine for 55% density in place of 60% (74.8 um in
+place of 68.6 um). The die grows to 592.3 x 360.7 um (1.64:1).
+
+.. csv-table::
+   :header: "Stage", "WNS (ps)", "TNS (ns)", "Hold (ps)", "SLVT", "Cells", "Cell area (um2)", "Notes"
+
+   "place", "-53.4", "-3.33", "+15.7", "9.9%", "109,604", "17,996", ""
+   "cts", "-98.6", "-10.77", "+2.7", "13.2%", "115,729", "18,729", "leaf order 4,621 to 2,092 hops between leaves; 1,647 + 1,882 hold cells; 770 trunk nets"
+   "global route", "-298.4 before repair, -122.8 after", "", "-41.0 before repair", "", "", "", "214 + 1 + 8,330 hold cells in three passes; 38,808 gcell edges over the adjusted capacity and no area over what detailed routing can fill"
+   "route, extracted, SS and FF", "-82.4", "-6.26", "-55.9", "14.4%", "125,238", "19,953", "0 router violations and 0 unrouted nets after the first detailed route (35,036, 24,842, 21,967, 1,257, 835, 51, 5, 0 over its iterations); clock-pin slew 167.5 ps; skew 408.3 ps at SS as reported"
+
+This is the first top layout of the committed flow with no router violation. Its setup and
+hold are better than run 19's (-134.0 and -80.8 ps), and it has about 10,000 fewer cells.

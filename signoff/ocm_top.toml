@@ -199,7 +199,7 @@ sources.VDD = [
   ["M9", 587.932, 269.0], ["M9", 587.932, 273.0], ["M9", 587.932, 277.0], ["M9", 587.932, 281.0],
   ["M9", 587.932, 319.0], ["M9", 587.932, 323.0], ["M9", 587.932, 327.0], ["M9", 587.932, 331.0],
 ]
-# 72 bumps of VSS, 4 points each
+# 84 bumps of VSS, 4 points each
 sources.VSS = [
   ["M9", 12.932, 44.0], ["M9", 12.932, 48.0], ["M9", 12.932, 52.0], ["M9", 12.932, 56.0],
   ["M9", 12.932, 94.0], ["M9", 12.932, 98.0], ["M9", 12.932, 102.0], ["M9", 12.932, 106.0],
@@ -207,70 +207,82 @@ sources.VSS = [
   ["M9", 12.932, 194.0], ["M9", 12.932, 198.0], ["M9", 12.932, 202.0], ["M9", 12.932, 206.0],
   ["M9", 12.932, 244.0], ["M9", 12.932, 248.0], ["M9", 12.932, 252.0], ["M9", 12.932, 256.0],
   ["M9", 12.932, 294.0], ["M9", 12.932, 298.0], ["M9", 12.932, 302.0], ["M9", 12.932, 306.0],
+  ["M9", 12.932, 344.0], ["M9", 12.932, 348.0], ["M9", 12.932, 352.0], ["M9", 12.932, 356.0],
   ["M9", 62.932, 44.0], ["M9", 62.932, 48.0], ["M9", 62.932, 52.0], ["M9", 62.932, 56.0],
   ["M9", 62.932, 94.0], ["M9", 62.932, 98.0], ["M9", 62.932, 102.0], ["M9", 62.932, 106.0],
   ["M9", 62.932, 144.0], ["M9", 62.932, 148.0], ["M9", 62.932, 152.0], ["M9", 62.932, 156.0],
   ["M9", 62.932, 194.0], ["M9", 62.932, 198.0], ["M9", 62.932, 202.0], ["M9", 62.932, 206.0],
   ["M9", 62.932, 244.0], ["M9", 62.932, 248.0], ["M9", 62.932, 252.0], ["M9", 62.932, 256.0],
   ["M9", 62.932, 294.0], ["M9", 62.932, 298.0], ["M9", 62.932, 302.0], ["M9", 62.932, 306.0],
+  ["M9", 62.932, 344.0], ["M9", 62.932, 348.0], ["M9", 62.932, 352.0], ["M9", 62.932, 356.0],
   ["M9", 112.932, 44.0], ["M9", 112.932, 48.0], ["M9", 112.932, 52.0], ["M9", 112.932, 56.0],
   ["M9", 112.932, 94.0], ["M9", 112.932, 98.0], ["M9", 112.932, 102.0], ["M9", 112.932, 106.0],
   ["M9", 112.932, 144.0], ["M9", 112.932, 148.0], ["M9", 112.932, 152.0], ["M9", 112.932, 156.0],
   ["M9", 112.932, 194.0], ["M9", 112.932, 198.0], ["M9", 112.932, 202.0], ["M9", 112.932, 206.0],
   ["M9", 112.932, 244.0], ["M9", 112.932, 248.0], ["M9", 112.932, 252.0], ["M9", 112.932, 256.0],
   ["M9", 112.932, 294.0], ["M9", 112.932, 298.0], ["M9", 112.932, 302.0], ["M9", 112.932, 306.0],
+  ["M9", 112.932, 344.0], ["M9", 112.932, 348.0], ["M9", 112.932, 352.0], ["M9", 112.932, 356.0],
   ["M9", 162.932, 44.0], ["M9", 162.932, 48.0], ["M9", 162.932, 52.0], ["M9", 162.932, 56.0],
   ["M9", 162.932, 94.0], ["M9", 162.932, 98.0], ["M9", 162.932, 102.0], ["M9", 162.932, 106.0],
   ["M9", 162.932, 144.0], ["M9", 162.932, 148.0], ["M9", 162.932, 152.0], ["M9", 162.932, 156.0],
   ["M9", 162.932, 194.0], ["M9", 162.932, 198.0], ["M9", 162.932, 202.0], ["M9", 162.932, 206.0],
   ["M9", 162.932, 244.0], ["M9", 162.932, 248.0], ["M9", 162.932, 252.0], ["M9", 162.932, 256.0],
   ["M9", 162.932, 294.0], ["M9", 162.932, 298.0], ["M9", 162.932, 302.0], ["M9", 162.932, 306.0],
+  ["M9", 162.932, 344.0], ["M9", 162.932, 348.0], ["M9", 162.932, 352.0], ["M9", 162.932, 356.0],
   ["M9", 212.932, 44.0], ["M9", 212.932, 48.0], ["M9", 212.932, 52.0], ["M9", 212.932, 56.0],
   ["M9", 212.932, 94.0], ["M9", 212.932, 98.0], ["M9", 212.932, 102.0], ["M9", 212.932, 106.0],
   ["M9", 212.932, 144.0], ["M9", 212.932, 148.0], ["M9", 212.932, 152.0], ["M9", 212.932, 156.0],
   ["M9", 212.932, 194.0], ["M9", 212.932, 198.0], ["M9", 212.932, 202.0], ["M9", 212.932, 206.0],
   ["M9", 212.932, 244.0], ["M9", 212.932, 248.0], ["M9", 212.932, 252.0], ["M9", 212.932, 256.0],
   ["M9", 212.932, 294.0], ["M9", 212.932, 298.0], ["M9", 212.932, 302.0], ["M9", 212.932, 306.0],
+  ["M9", 212.932, 344.0], ["M9", 212.932, 348.0], ["M9", 212.932, 352.0], ["M9", 212.932, 356.0],
   ["M9", 262.932, 44.0], ["M9", 262.932, 48.0], ["M9", 262.932, 52.0], ["M9", 262.932, 56.0],
   ["M9", 262.932, 94.0], ["M9", 262.932, 98.0], ["M9", 262.932, 102.0], ["M9", 262.932, 106.0],
   ["M9", 262.932, 144.0], ["M9", 262.932, 148.0], ["M9", 262.932, 152.0], ["M9", 262.932, 156.0],
   ["M9", 262.932, 194.0], ["M9", 262.932, 198.0], ["M9", 262.932, 202.0], ["M9", 262.932, 206.0],
   ["M9", 262.932, 244.0], ["M9", 262.932, 248.0], ["M9", 262.932, 252.0], ["M9", 262.932, 256.0],
   ["M9", 262.932, 294.0], ["M9", 262.932, 298.0], ["M9", 262.932, 302.0], ["M9", 262.932, 306.0],
+  ["M9", 262.932, 344.0], ["M9", 262.932, 348.0], ["M9", 262.932, 352.0], ["M9", 262.932, 356.0],
   ["M9", 312.932, 44.0], ["M9", 312.932, 48.0], ["M9", 312.932, 52.0], ["M9", 312.932, 56.0],
   ["M9", 312.932, 94.0], ["M9", 312.932, 98.0], ["M9", 312.932, 102.0], ["M9", 312.932, 106.0],
   ["M9", 312.932, 144.0], ["M9", 312.932, 148.0], ["M9", 312.932, 152.0], ["M9", 312.932, 156.0],
   ["M9", 312.932, 194.0], ["M9", 312.932, 198.0], ["M9", 312.932, 202.0], ["M9", 312.932, 206.0],
   ["M9", 312.932, 244.0], ["M9", 312.932, 248.0], ["M9", 312.932, 252.0], ["M9", 312.932, 256.0],
   ["M9", 312.932, 294.0], ["M9", 312.932, 298.0], ["M9", 312.932, 302.0], ["M9", 312.932, 306.0],
+  ["M9", 312.932, 344.0], ["M9", 312.932, 348.0], ["M9", 312.932, 352.0], ["M9", 312.932, 356.0],
   ["M9", 362.932, 44.0], ["M9", 362.932, 48.0], ["M9", 362.932, 52.0], ["M9", 362.932, 56.0],
   ["M9", 362.932, 94.0], ["M9", 362.932, 98.0], ["M9", 362.932, 102.0], ["M9", 362.932, 106.0],
   ["M9", 362.932, 144.0], ["M9", 362.932, 148.0], ["M9", 362.932, 152.0], ["M9", 362.932, 156.0],
   ["M9", 362.932, 194.0], ["M9", 362.932, 198.0], ["M9", 362.932, 202.0], ["M9", 362.932, 206.0],
   ["M9", 362.932, 244.0], ["M9", 362.932, 248.0], ["M9", 362.932, 252.0], ["M9", 362.932, 256.0],
   ["M9", 362.932, 294.0], ["M9", 362.932, 298.0], ["M9", 362.932, 302.0], ["M9", 362.932, 306.0],
+  ["M9", 362.932, 344.0], ["M9", 362.932, 348.0], ["M9", 362.932, 352.0], ["M9", 362.932, 356.0],
   ["M9", 412.932, 44.0], ["M9", 412.932, 48.0], ["M9", 412.932, 52.0], ["M9", 412.932, 56.0],
   ["M9", 412.932, 94.0], ["M9", 412.932, 98.0], ["M9", 412.932, 102.0], ["M9", 412.932, 106.0],
   ["M9", 412.932, 144.0], ["M9", 412.932, 148.0], ["M9", 412.932, 152.0], ["M9", 412.932, 156.0],
   ["M9", 412.932, 194.0], ["M9", 412.932, 198.0], ["M9", 412.932, 202.0], ["M9", 412.932, 206.0],
   ["M9", 412.932, 244.0], ["M9", 412.932, 248.0], ["M9", 412.932, 252.0], ["M9", 412.932, 256.0],
   ["M9", 412.932, 294.0], ["M9", 412.932, 298.0], ["M9", 412.932, 302.0], ["M9", 412.932, 306.0],
+  ["M9", 412.932, 344.0], ["M9", 412.932, 348.0], ["M9", 412.932, 352.0], ["M9", 412.932, 356.0],
   ["M9", 462.932, 44.0], ["M9", 462.932, 48.0], ["M9", 462.932, 52.0], ["M9", 462.932, 56.0],
   ["M9", 462.932, 94.0], ["M9", 462.932, 98.0], ["M9", 462.932, 102.0], ["M9", 462.932, 106.0],
   ["M9", 462.932, 144.0], ["M9", 462.932, 148.0], ["M9", 462.932, 152.0], ["M9", 462.932, 156.0],
   ["M9", 462.932, 194.0], ["M9", 462.932, 198.0], ["M9", 462.932, 202.0], ["M9", 462.932, 206.0],
   ["M9", 462.932, 244.0], ["M9", 462.932, 248.0], ["M9", 462.932, 252.0], ["M9", 462.932, 256.0],
   ["M9", 462.932, 294.0], ["M9", 462.932, 298.0], ["M9", 462.932, 302.0], ["M9", 462.932, 306.0],
+  ["M9", 462.932, 344.0], ["M9", 462.932, 348.0], ["M9", 462.932, 352.0], ["M9", 462.932, 356.0],
   ["M9", 512.932, 44.0], ["M9", 512.932, 48.0], ["M9", 512.932, 52.0], ["M9", 512.932, 56.0],
   ["M9", 512.932, 94.0], ["M9", 512.932, 98.0], ["M9", 512.932, 102.0], ["M9", 512.932, 106.0],
   ["M9", 512.932, 144.0], ["M9", 512.932, 148.0], ["M9", 512.932, 152.0], ["M9", 512.932, 156.0],
   ["M9", 512.932, 194.0], ["M9", 512.932, 198.0], ["M9", 512.932, 202.0], ["M9", 512.932, 206.0],
   ["M9", 512.932, 244.0], ["M9", 512.932, 248.0], ["M9", 512.932, 252.0], ["M9", 512.932, 256.0],
   ["M9", 512.932, 294.0], ["M9", 512.932, 298.0], ["M9", 512.932, 302.0], ["M9", 512.932, 306.0],
+  ["M9", 512.932, 344.0], ["M9", 512.932, 348.0], ["M9", 512.932, 352.0], ["M9", 512.932, 356.0],
   ["M9", 562.932, 44.0], ["M9", 562.932, 48.0], ["M9", 562.932, 52.0], ["M9", 562.932, 56.0],
   ["M9", 562.932, 94.0], ["M9", 562.932, 98.0], ["M9", 562.932, 102.0], ["M9", 562.932, 106.0],
   ["M9", 562.932, 144.0], ["M9", 562.932, 148.0], ["M9", 562.932, 152.0], ["M9", 562.932, 156.0],
   ["M9", 562.932, 194.0], ["M9", 562.932, 198.0], ["M9", 562.932, 202.0], ["M9", 562.932, 206.0],
   ["M9", 562.932, 244.0], ["M9", 562.932, 248.0], ["M9", 562.932, 252.0], ["M9", 562.932, 256.0],
   ["M9", 562.932, 294.0], ["M9", 562.932, 298.0], ["M9", 562.932, 302.0], ["M9", 562.932, 306.0],
+  ["M9", 562.932, 344.0], ["M9", 562.932, 348.0], ["M9", 562.932, 352.0], ["M9", 562.932, 356.0],
 ]
