@@ -41,6 +41,7 @@ Changes
   rail every 12.5 um, and its M9 straps 4.0 um wide at the bump pitch of 50 um a rail
   (``flow/ocm_top/pdn.tcl``): 2.5 times the upper metal of run 19, as in the last row.
 
-Not done: no probe has run on a layout with the new grid; the sign-off of a layout built with
-both changes is the figure that counts. The cluster of clock buffers beside the centre channel
-stays over 2.4% on VSS in the probe.
+The sign-off of top run 29, the first layout built with both changes (``runs/top_signoff.rst``),
+reads 2.21% of drop on VDD and 1.95% on VSS, within the top's 2.4%, with the bump feed
+points written by ``scripts/bump_sources.py`` from its final DEF. No probe has run on that
+layout.

@@ -54,7 +54,7 @@ a report, a review or a failing test, recorded in `runs/`.
 | top setup and hold, flat across the levels | at least 0 | -133.9 ps and -53.9 ps at SS (func) | own flat timing, run 19 |
 | top router violations | none | 0 (run 19); committed flow 2,539 (run 24) to about 42,000 (run 26) | top runs 19 to 28, `runs/top_layout.rst` |
 | top clock-pin slew | 60 ps | 192 ps at SS | own check and sign-off, run 19 |
-| top static IR drop | 2.4% | 13.4% VDD, 16.3% VSS; 1.87% and 3.06% by the project's probe on run 19's layout with the slice pins in pieces and its M8 and M9 widened to the present flow's metal, not signed | top sign-off trial, run 19; `runs/top_power.rst` |
+| top static IR drop | 2.4% | 2.21% VDD, 1.95% VSS | top sign-off of run 29 (partial, `runs/top_signoff.rst`) |
 | top outline | about 2:1 | 592.3 x 352.7 um, 1.68:1 | top runs 8 to 24 |
 | SLVT share | at most 32% of instances | slice 8.6%, top 14.5% | slice run G, top run 19 |
 | reserved M6 tracks empty | no wire or via | slice none on 736 tracks, top none on 1,472 | own check, slice run G, top run 19 |
