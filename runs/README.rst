@@ -36,6 +36,10 @@ run, with the paths or report lines behind it, is in the file named in the first
    "top_layout.rst, run 26", "working tree before 5a1e87a", "top", "detailed route, stopped", "", "", "", "", "about 42,000", "", ""
    "top_layout.rst, run 27a", "working tree before 5a1e87a", "top", "detailed route, stopped", "", "", "", "", "19,699", "", ""
    "top_layout.rst, run 27b", "working tree before 5a1e87a", "top", "detailed route, stopped", "", "", "", "", "24,465", "", ""
+   "top_layout.rst, run 28", "working copy of 2919939", "top", "detailed route, stopped", "", "", "", "", "20,675", "", ""
+   "ci.rst, fifth run", "2919939", "top", "route, estimate", "-215.8 (estimate)", "-201,219", "+1.5 (estimate)", "", "14,463", "131,765", ""
+   "top_layout.rst, run 29", "23b8132", "top", "final, extracted", "-82.4", "-6,273", "-55.9", "no area over what detailed routing fills", "0", "125,238", "19,953"
+   "top_signoff.rst, run 29", "23b8132, configuration of 72b087e", "top", "sign-off of run 29, partial", "-66.9 (report)", "", "-68.5 (report)", "", "not run", "125,238", "19,953"
 
 Slack is the worst setup and hold slack over SS and FF where the stage is extracted. TNS is in ps.
 Cell area is in um2, without fill and taps. A blank field was not measured in that run.

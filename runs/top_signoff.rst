@@ -92,3 +92,65 @@ Run by hand on the run 19 copies with the scripts of commit ea06d11 (``build/che
     PASS reset_x       ocm_top: no control output unknown in 600 clk cycles after each reset (rst_n 40 clk, presetn 5 pclk)
 
 No failing path of the flat timing ends inside a slice in func mode; in shift, 7 to 9 of the 30 worst setup ends at each corner do. The cross-level skew and the clock slew come from the same cause as the hold misses: the trunks of the wide clock gates run up to 160 um along the spine at the least width, which the router keeps on M5 to M7.
+
+Sign-off of top run 29, partial
+-------------------------------
+
+
+Top run 29 is the first top layout of the committed flow with no router violation and no
+unrouted net (``runs/top_layout.rst``; the flow of commit 23b8132, RTL of cbc8b00, the slice's
+final database and GDS with its abstract rewritten by the flow of commit d8b4058). Its
+sign-off ran from the committed configuration, with the bump feed points of run 29's final
+DEF (commit 72b087e), as
+
+::
+
+    signoff run signoff/ocm_top.toml --only size,structure,equiv,rtl,crossings,placement,macros,
+        grid,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,
+        exceptions,levels,goals --out build/signoff/ocm_top_r29
+
+It left out the checks of the sources (lock, design, bench, coverage, mutants and gatesim,
+which pass in CI on the frozen RTL), routing (92 minutes on run 19), drc (about 20 of 432
+windows an hour on run 19), frozen, rebuilt and faults. The checks that ended:
+
+::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 77 s
+    PASS  placement    4 of 4 items passed, 92 s
+    PASS  structure    7 of 7 items passed, 93 s
+    PASS  grid         7 of 7 items passed, 237 s
+    PASS  equiv        6 of 6 items passed, 242 s
+    PASS  crossings    8 of 8 items passed, 256 s
+    PASS  macros       11 of 11 items passed, 451 s
+    PASS  parasitics   3 of 3 items passed, 789 s
+    PASS  corners      11 of 11 items passed, 800 s
+    PASS  rtl          7 of 7 items passed, 999 s
+            note: not a full proof: 159 of 70260 compare points rest on 20000 random cycles
+    PASS  lvs          7 of 7 items passed, 1032 s
+    PASS  power        4 of 4 items passed, 1084 s
+    FAIL  ir           2 of 3 items passed, 1394 s
+            fail pending/*: nothing fails under the pending row ocm_top:ir: remove the row
+
+The drop, in ``ir/VDD.log`` and ``ir/VSS.log``, is 2.21% (15.5 mV) on VDD and 1.95% (13.6 mV)
+on VSS, within the top's 2.4%; the one failing item was the pending row of the old figure,
+which has been taken off the list since. The structure, equiv, lvs and rtl checks that
+failed on run 19 for faults of the flow now pass.
+
+The timing checks had printed no line when this record was written. Their reports, which
+the sign-off's timer had written by then (``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt``), give these worst slacks:
+
+.. csv-table::
+   :header: "Mode", "Corner", "Setup (ps)", "Hold (ps)"
+
+   "func", "SS", "-66.9", "-19.0"
+   "func", "TT", "+40.9", "-36.4"
+   "func", "FF", "+94.5", "-50.8"
+   "shift", "SS", "+43.9", "-68.5"
+   "shift", "TT", "+229.5", "-56.2"
+   "shift", "FF", "+331.1", "-50.8"
+
+The worst setup path runs from the ``noc3_rsp_ready`` input into the response path's group
+read select copies, the worst hold path in func from the FCU queue's prefix stamp into a
+response entry, and in shift from ``scan_in[40]`` into the first flop of its chain.

@@ -27,12 +27,13 @@ final) and scaled to 800 pixels with ImageMagick's `convert`, as `make pictures`
 
 The slice is **signed off**: `signoff run signoff/ocm_slice.toml` gives SIGNOFF PASS on the
 layout of commit 9c80780 (`runs/slice_signoff.rst`). The top is **not signed off**. It has
-been taken through routing, fill and the GDS merge (top run 19, commit d952a4a, 0 router
-violations), and a whole sign-off run on that layout failed on timing, IR drop, clock slew
-and four faults of the flow that have been mended since (`runs/top_signoff.rst`). The flow
-as committed routes the top with router violations left (top runs 24 to 28: 2,539 to about
-42,000, most of them M7 shorts between the NoC climbs over the slices). So the design as a
-whole is not signed off. Figures come from the runs named in the last column, recorded in
+been taken through routing, fill and the GDS merge by the committed flow (top run 29,
+commit 23b8132, 0 router violations and 0 unrouted nets in the flow), and a sign-off run on
+that layout that left out the checks of the sources, routing and DRC for time
+(`runs/top_signoff.rst`) passed the drop, power, LVS and equivalence checks; its timing
+reports show setup -66.9 ps at SS and hold -68.5 ps (shift, SS) and -50.8 ps (FF). The committed flow's route has not yet been seen to repeat: runs 24 to 28, before
+the margin and spine change of run 29, ended with 2,539 to about 42,000 router violations.
+So the design as a whole is not signed off. Figures come from the runs named in the last column, recorded in
 `runs/`.
 
 **RTL freeze**: the RTL is frozen at commit cbc8b00. A later RTL change needs a reason from
@@ -50,15 +51,15 @@ a report, a review or a failing test, recorded in `runs/`.
 | slice static IR drop | 0.6% | 0.588% | slice sign-off |
 | slice clock-pin slew, skew, latency | 60 ps, 60 ps, about 300 ps | 32.2 ps at TT (57.8 ps at SS), 28.8 ps, 238 ps | slice sign-off, slice run G |
 | slice outline and utilization | 2:1 at 62% | 278.2 x 140.3 um, 62.31% | slice sign-off |
-| top setup and hold, sign-off | at least 0 | -128.3 ps at SS, -77.1 ps at FF | top sign-off trial, run 19 |
-| top setup and hold, flat across the levels | at least 0 | -133.9 ps and -53.9 ps at SS (func) | own flat timing, run 19 |
-| top router violations | none | 0 (run 19); committed flow 2,539 (run 24) to about 42,000 (run 26) | top runs 19 to 28, `runs/top_layout.rst` |
-| top clock-pin slew | 60 ps | 192 ps at SS | own check and sign-off, run 19 |
+| top setup and hold, sign-off | at least 0 | setup -66.9 ps at SS; hold -68.5 ps at SS in shift, -50.8 ps at FF | timing reports of the partial sign-off of run 29 |
+| top setup and hold, flat across the levels | at least 0 | setup -96.3 ps at SS, hold -55.9 ps at FF (func) | own flat timing, run 29 |
+| top router violations | none | 0 in the flow (run 29, committed flow of 23b8132); 2,539 to about 42,000 in runs 24 to 28 before the margin and spine change | `runs/top_layout.rst` |
+| top clock-pin slew | 60 ps | 167.5 ps at SS | own check, run 29 |
 | top static IR drop | 2.4% | 2.21% VDD, 1.95% VSS | top sign-off of run 29 (partial, `runs/top_signoff.rst`) |
-| top outline | about 2:1 | 592.3 x 352.7 um, 1.68:1 | top runs 8 to 24 |
-| SLVT share | at most 32% of instances | slice 8.6%, top 14.5% | slice run G, top run 19 |
-| reserved M6 tracks empty | no wire or via | slice none on 736 tracks, top none on 1,472 | own check, slice run G, top run 19 |
-| clock trunks on M5 and above, pin access aside | all | slice 223.6 um, top 2,373.7 um below M5 away from pins | own check, slice run G, top run 19 |
+| top outline | about 2:1 | 592.3 x 360.7 um, 1.64:1 | top run 29 |
+| SLVT share | at most 32% of instances | slice 8.6%, top 14.4% | slice run G, top run 29 (flow summary) |
+| reserved M6 tracks empty | no wire or via | slice none on 736 tracks, top none on 1,472 | own check, slice run G, top run 29 |
+| clock trunks on M5 and above, pin access aside | all | slice 223.6 um, top 40.8 um below M5 beyond 1.5 um of a pin (1,144.1 um in all) | own check, slice run G, top run 29 |
 
 ## Closed and open
 
