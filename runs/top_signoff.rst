@@ -137,9 +137,14 @@ on VSS, within the top's 2.4%; the one failing item was the pending row of the o
 which has been taken off the list since. The structure, equiv, lvs and rtl checks that
 failed on run 19 for faults of the flow now pass.
 
-The timing checks had printed no line when this record was written. Their reports, which
-the sign-off's timer had written by then (``timing/MODE/CORNER/setup.rpt`` and
-``hold.rpt``), give these worst slacks:
+The run was stopped at 04:40, about 74 minutes in, to leave time for the records; its
+timer had been auditing the constraints at SS in both modes (``timing/MODE/SS/audit.tsv``,
+59,842 lines in func) since about 38 minutes in, and the slack, electrical, clocks, sdc,
+constrained, exceptions, levels and goals checks had printed no line, so they have no
+result and the run wrote no verdict. The timer's reports, written 8 minutes in
+(``timing/MODE/CORNER/setup.rpt``, ``hold.rpt`` and ``max_slew.rpt``), give these worst
+slacks; the slew limit of 90 ps is passed at 767 pins at SS and 307 at FF, worst 159.3 ps at
+the clock buffer ``clkbuf_3_1__f__023855_/A``:
 
 .. csv-table::
    :header: "Mode", "Corner", "Setup (ps)", "Hold (ps)"
