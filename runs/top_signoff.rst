@@ -139,7 +139,7 @@ failed on run 19 for faults of the flow now pass.
 
 The run was stopped at 04:40, about 74 minutes in, to leave time for the records; its
 timer had been auditing the constraints at SS in both modes (``timing/MODE/SS/audit.tsv``,
-59,842 lines in func) since about 38 minutes in, and the slack, electrical, clocks, sdc,
+59,842 lines in func) since about 12 minutes in, and the slack, electrical, clocks, sdc,
 constrained, exceptions, levels and goals checks had printed no line, so they have no
 result and the run wrote no verdict. The timer's reports, written 8 minutes in
 (``timing/MODE/CORNER/setup.rpt``, ``hold.rpt`` and ``max_slew.rpt``), give these worst
