@@ -311,3 +311,7 @@ place of 68.6 um). The die grows to 592.3 x 360.7 um (1.64:1).
 
 This is the first top layout of the committed flow with no router violation. Its setup and
 hold are better than run 19's (-134.0 and -80.8 ps), and it has about 10,000 fewer cells.
+
+Run 29's final netlist passes ``make ocm_top-lec-layout`` (equal to the synthesized netlist
+register by register, 5 s), and ``make checks check-faults`` passes on it with the outline
+pending (1.642:1). Its own routed checks are in the README table and ``signoff/pending``.
