@@ -31,6 +31,14 @@ if {[info exists macro_clocks_on_register_tree] && $macro_clocks_on_register_tre
   }
 }
 
+# wide clock gates split again on the final placement, where a level asks
+if {[info exists clock_gate_span]} {
+  source $::env(FLOW_DIR)/clock_gate_split.tcl
+  if {$::clock_gate_copies} {
+    detailed_placement
+  }
+}
+
 # clock tree
 set cts_options {}
 if {[info exists clock_buffer_distance]} {
@@ -123,6 +131,12 @@ if {[llength $macro_clock_pins]} {
 # scan chains taken leaf by leaf, where a level asks for it
 if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
   source $::env(FLOW_DIR)/scan_leaf_order.tcl
+}
+
+# delay cells between the scan inputs and their first flops, where a level
+# asks for them
+if {[info exists scan_port_delay_cells]} {
+  source $::env(FLOW_DIR)/scan_port_delay.tcl
 }
 
 # a clock net that reaches only buffers, inverters and clock gates is a trunk

@@ -36,6 +36,12 @@ if {[info exists port_buffer]} {
 
 # first placement for the scan order
 global_placement -density $place_density
+
+# wide clock gates split by location, where a level asks for it, before the
+# chains are ordered gate by gate
+if {[info exists clock_gate_span]} {
+  source $::env(FLOW_DIR)/clock_gate_split.tcl
+}
 source $::env(FLOW_DIR)/scan_stitch.tcl
 save_stage stitched
 

@@ -27,6 +27,10 @@ set sync_pattern *_sync.meta*
 # seldom runs between two leaves of the tree (flow/scan_leaf_order.tcl)
 set scan_order_by_leaf 1
 
+# three LVT delay cells (about 165 ps at SS and 93 ps at FF) between each
+# scan input and its loads (flow/scan_port_delay.tcl)
+set scan_port_delay_cells {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # hold repair takes the LVT delay cells: in run 24 it put in over 15,000
 # buffers, 10,667 of them driving another hold buffer
 set hold_delay_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -37,7 +41,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_limit 50
 
-# four fifths of the 60 ps clock transition limit, for the wires to come
+# four fifths of the 60 ps clock transition limit, for the wires to come; an
+# aim of 40 ps built a tree with fewer cells and 78.5 ps of routed slew, where
+# 48 gave 61.7 ps (runs 33 and 31)
 set clock_slew_target 48
 
 # The router keeps the trunks at the least width on M5 to M7, and the trunks
@@ -46,3 +52,13 @@ set clock_slew_target 48
 # 50 um between two cells of the tree (clock_buffer_distance) doubled the
 # trunk nets, and with their rule the spine and the south margin no longer
 # routed (runs 22 and 23), so the top sets no bound.
+
+# The wide clock gates of the response path, the response buffers, the
+# crossbar and the port stages each clock about 290 registers spread over
+# the whole 560 um of the spine, so their trees' trunks ran up to 160 um and
+# reached 167.5 ps of slew (run 29). Each such gate is split into copies by
+# location, into groups of registers at most 100 um apart, after the first
+# placement and again before the tree (flow/clock_gate_split.tcl). Split at
+# 120 um after the first placement alone, the routed clock slew fell to
+# 85.2 ps and the hold miss at FF from -55.9 to -10.5 ps (run 30).
+set clock_gate_span 100
