@@ -16,6 +16,10 @@ set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks p
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # pclk to clk crossings, bounded like the other direction
 set_max_delay 714 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# the bridge's held write, address and data are stable two clk cycles before the
+# register file uses them, as in the functional constraints; in shift they are
+# shifted through and not used at all
+set_max_delay 1428 -ignore_clock_latency -from [get_cells {u_bridge.hold_*}] -to [get_clocks clk]
 # sampled a cycle or more later, as above
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
