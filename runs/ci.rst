@@ -113,3 +113,36 @@ synthesized netlist, 5 s). The top's timing figures are the global route's estim
 since the extraction refused the shorts. Of the 14,463 router violations most lie in the
 south margin and in the spine west of the centre (M2, M4 and M6 end-of-line and shorts);
 58 pairs of climbs share one M7 track over the whole height of a slice.
+
+Rehearsal of commit 1e01056 (the flow of runs 30 to 35), in parts
+------------------------------------------------------------------
+
+A fresh clone of commit 1e01056 with an empty build folder and an empty HOME ran CI's
+steps at 8 threads, at low priority beside the top's whole sign-off, in three parts.
+``.ci/run`` itself was stopped during the top's bench, when the machine ran short of memory
+beside the sign-off, after the slice's bench had passed (bench 13 of 13, coverage 3 of 3,
+mutants 2 of 2). ``make layout-ci THREADS=8`` then took both levels through detailed
+routing in about 18 minutes, and ``make early flow-gate checks check-faults lec-layout
+THREADS=8`` passed in about 15 minutes: 115 PASS lines, the top's pending flow items and
+outline, the planted faults failing as meant, and the layout equivalence of both levels
+(the top's in mode settled, 15 s).
+
+::
+
+    PASS ocm_slice.flow_setup stage final, wns 18.6 ps
+    PASS ocm_slice.flow_hold stage final, hold wns 4.8 ps
+    PASS ocm_slice.flow_drc 0 router violations
+    PASS ocm_slice.flow_unrouted 0 unrouted nets
+    PENDING ocm_top.flow_setup stage route, wns -66.2 ps
+    PENDING ocm_top.flow_hold stage route, hold wns -3.0 ps
+    PASS ocm_top.flow_drc 0 router violations
+    PASS ocm_top.flow_unrouted 0 unrouted nets
+    PASS lec-layout on ocm_slice ocm_top
+
+The clone's slice came out a little apart from the slice views that the local top runs use
+(slice run G: the same LEF, Liberty that differs in its tables, final WNS 18.6 against
+18.5 ps), so the clone's top is a run of its own: its route went 35,041, 251, 151, 0
+violations (run 35: 35,010, 225, 143, 0), and its route stage reads WNS -66.2 ps, hold
+-3.0 ps and 84.6 ps of clock-pin slew (run 35 at the same stage: -58.4, -10.3 and 65.4 ps).
+The top's bench, which CI runs first, was not run in this rehearsal; it passed in the
+whole sign-off of run 35 on the same RTL.

@@ -315,3 +315,66 @@ hold are better than run 19's (-134.0 and -80.8 ps), and it has about 10,000 few
 Run 29's final netlist passes ``make ocm_top-lec-layout`` (equal to the synthesized netlist
 register by register, 5 s), and ``make checks check-faults`` passes on it with the outline
 pending (1.642:1). Its own routed checks are in the README table and ``signoff/pending``.
+
+Runs 30 to 35: the wide clock gates split by location
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 29's clock-pin slew (167.5 ps), its skew across the levels (129.3 ps at SS) and its
+hold misses at FF (-55.9 ps) come from the clock gates of the response path, the response
+buffers, the crossbar and the port stages. Each clocks about 290 registers spread over the
+whole 560 um of the spine (read from run 29's tree database: sinks from x = 11 to 575 um),
+and the trunks of their trees ran up to 160 um. The routed trunk net ahead of the worst pin,
+``clknet_2_0_0__023855_``, about 100 um long, is written as 162 M6, 86 M5 and 45 M7 pieces,
+every one of them tapered to the least width, and reads 3.49 kohm and 31.9 fF in the flow's
+extraction, about 32 ohm a micron where a straight M6 wire has 12.
+
+``flow/clock_gate_split.tcl`` copies such a gate: its registers are taken in order along
+the spine into groups at most a span apart (a group of fewer than 12 joins its neighbour),
+each group after the first gets a copy of the gate with the same clock, enable and test
+enable, placed at the group's centre, and the free-running tree carries the clock to the
+copies. The top's settings run it after the first placement, so that the chains are
+ordered copy by copy, and again before the tree. Each run below starts from run 29's
+floorplan and supply grid (the same flow) and is built by ``make ocm_top-final THREADS=8``
+from a working copy with its own build folder.
+
+.. csv-table::
+   :header: "Run", "Change", "Copies", "Placed WNS (ps)", "Tree WNS (ps)", "Routed, extracted: WNS / TNS (ps / ns)", "Hold (ps)", "Clock slew (ps)", "Router violations by iteration", "Cells"
+   :widths: 5, 25, 8, 8, 8, 12, 6, 6, 14, 8
+
+   "29", "none (for reference)", "0", "-53.4", "-98.6", "-82.4 / -6.27", "-55.9", "167.5", "35,036 ... 5, 0", "125,238"
+   "30", "split at 120 um after the first placement, groups of equal count", "199", "-230.9", "-128.4", "-76.9 / -5.50", "-10.5", "85.2", "18,671, 15,862, 795, 566, 0", "120,638"
+   "31", "split at 100 um after the first placement and before the tree, groups by span", "207 + 25", "-47.6", "-97.3", "-55.0 / -3.07", "-9.6", "61.7", "31,938, 21,131, 18,617, 754, 524, 0", "122,234"
+   "33", "run 31 with the tree aiming at 40 ps of slew in place of 48", "207 + 25", "(run 31's)", "-106.4", "-75.8 / -2.61", "+1.0", "78.5", "33,024, 25,378, 23,262, 596, 374, 0", "121,432"
+   "35", "run 31 with three delay cells on each scan input", "207 + 25", "(run 31's)", "-102.8", "-58.4 / -2.45", "-10.3", "65.4", "35,010, 225, 143, 0", "121,785"
+
+Run 30's groups of equal count left the middle copies of the response buffers' gates
+spanning up to 250 um once timing-driven placement had moved their registers, and its first
+placement put one port-stage register 25 fF away from its load (-230.9 ps). Groups by span,
+split again before the tree, took the clock tree's wire from 80,730 um (run 30) to
+66,757 um (run 31). Run 33 aimed the tree at 40 ps of slew: the tree builder then built
+fewer cells (24,751 clock pins against 25,356) and its routed slew and setup came out worse,
+so the aim stays at 48 ps. A run on run 29's placement with the tree builder's own option
+for copying gates (``tools/README.rst``) built run 29's tree to the last figure; its route
+also repeated run 29's to the last violation count (35,036, 24,842, 21,967, 1,257, 835, 51,
+5, 0) with 6 threads in place of 8.
+
+Run 31's own checks (``make clock-tree flat-timing`` on its final netlist and parasitics
+with the slices' of run G) read a skew across the levels of 61.3 ps at SS, 42.1 at TT and
+33.8 at FF (run 29: 129.3, 110.6 and 99.1), an insertion delay of 516.3 ps at SS, and flat
+setup of -62.2 ps at SS in func mode (156 ends). Flat hold passed at SS in func mode and
+missed by 15.8 ps at FF (NoC inputs into their port registers, whose climbs repair leaves
+alone). In shift mode the hold from ``scan_in[40]`` and ``scan_in[41]`` into their first flops
+missed by 73.7 ps at SS and 61.9 ps at FF: the flow holds ``scan_en`` at 0 and does not
+time these paths, and the port budget counts from the mean clock arrival of the whole
+design, where the first flops sit behind clock gates. ``flow/scan_port_delay.tcl`` puts three
+LVT delay cells (about 165 ps at SS and 93 ps at FF) behind each of the 56 scan inputs
+(run 35). Shift setup missed by 32.8 ps on the bridge's held words into the register file,
+which the shift constraints held to one clk period where the functional ones allow two; the
+shift constraints now carry the same bound.
+
+Run 36 (not kept) ended each input climb whose only load is its port register in a spine
+buffer too, so that hold repair could reach the register (a working copy of commit
+1e01056, built from the floorplan). Its route went 47,141, 307, 185, 0 violations and read
+WNS -43.0 ps, hold -22.0 ps (``noc1_req_addr[14]`` into its port register) and 101.0 ps of
+clock-pin slew: setup better than run 35's and hold and slew worse, with a clock tree that
+came out differently on the moved placement. The floorplan change was not kept.

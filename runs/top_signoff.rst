@@ -159,3 +159,49 @@ the clock buffer ``clkbuf_3_1__f__023855_/A``:
 The worst setup path runs from the ``noc3_rsp_ready`` input into the response path's group
 read select copies, the worst hold path in func from the FCU queue's prefix stamp into a
 response entry, and in shift from ``scan_in[40]`` into the first flop of its chain.
+
+Whole sign-off of top run 29, stopped in drc
+--------------------------------------------
+
+The whole command then ran on run 29's layout, from commit 25df025 (no ``--only``):
+
+::
+
+    signoff run signoff/ocm_top.toml -j 6 --out build/signoff/ocm_top_full29
+
+It was stopped after 70 minutes, when the flow of runs 30 to 35 had replaced run 29's
+layout, with the drc deck on window 84 of 432 (about 115 windows an hour beside the other
+checks) and the timer's constraint audit at SS still running in both modes (44 minutes
+in). Clocks, sdc, constrained, exceptions, levels, goals, mutants, faults and drc printed
+no line, and the run wrote no verdict. The checks that ended:
+
+::
+
+    PASS  size         2 of 2 items passed, 68 s
+    PASS  design       14 of 14 items passed, 94 s
+    PASS  placement    4 of 4 items passed, 97 s
+    PASS  structure    7 of 7 items passed, 110 s
+    PASS  grid         7 of 7 items passed, 341 s
+    PASS  crossings    8 of 8 items passed, 353 s
+    PASS  equiv        6 of 6 items passed, 867 s
+    PASS  bench        16 of 16 items passed, 930 s
+    PASS  rtl          7 of 7 items passed, 1301 s
+    PASS  parasitics   3 of 3 items passed, 1464 s
+    OPEN  electrical   6 of 13 items passed, 1466 s
+    OPEN  slack        29 of 36 items passed, 1474 s
+    PASS  corners      11 of 11 items passed, 1475 s
+    PASS  lvs          7 of 7 items passed, 1484 s
+    PASS  macros       11 of 11 items passed, 2026 s
+    PASS  power        4 of 4 items passed, 2590 s
+    PASS  coverage     3 of 3 items passed, 3014 s
+    PASS  gatesim      24 of 24 items passed, 3146 s
+    PASS  ir           2 of 2 items passed, 3277 s
+    FAIL  routing      6 of 7 items passed, 3486 s
+            fail pending/*: nothing fails under the pending row ocm_top:routing: remove the row
+
+Routing passed in figure: the only failed item was the pending row, which has been taken
+off the list. Slack (setup -66.9 ps at SS in func, 246 ends; hold -19.0 ps at SS, -50.8 ps
+at FF and -68.5 ps at SS in shift from ``scan_in[40]``) and electrical (slew over 90 ps at
+766 pins at SS, worst 159.3 ps at ``clkbuf_3_1__f__023855_/A`` and 158.0 ps at the climb end
+``noc_pin_buffer_2355/A``; and ``scan_in[40]`` reaching logic with no buffer) failed as the
+partial run's reports had shown, and were on the pending list.

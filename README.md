@@ -15,12 +15,12 @@ hardened slice (`ocm_slice`, placed four times, two of them mirrored) and the to
 
 The picture is the top after placement, made by `make pictures` from the layout database.
 
-![Top level routed, run 29](doc/images/ocm_top_routed.png)
+![Top level routed, run 35](doc/images/ocm_top_routed.png)
 
-The second picture is top run 29 after routing (commit 23b8132's flow), with M5 to M7 shown and the supply straps
+The second picture is top run 35 after routing (the flow of commit 48f413f), with M5 to M7 shown and the supply straps
 hidden: the climbs of the NoC ports on M7 over the two south slices, the spine between the
 slice rows, and the FCU's log macros at its east end. It was drawn by `flow/image.tcl` in
-OpenROAD from run 29's final DEF (the rule `draw` in `flow/flow.mk`, with the stage set to
+OpenROAD from run 35's final DEF (the rule `draw` in `flow/flow.mk`, with the stage set to
 final) and scaled to 800 pixels with ImageMagick's `convert`, as `make pictures` does.
 
 ## Status
