@@ -41,10 +41,10 @@ run, with the paths or report lines behind it, is in the file named in the first
    "top_layout.rst, run 29", "23b8132", "top", "final, extracted", "-82.4", "-6,273", "-55.9", "no area over what detailed routing fills", "0", "125,238", "19,953"
    "top_signoff.rst, run 29", "23b8132, configuration of 72b087e", "top", "sign-off of run 29, partial", "-66.9 (report)", "", "-68.5 (report)", "", "not run", "125,238", "19,953"
    "top_signoff.rst, run 29, whole", "23b8132, configuration of 25df025", "top", "sign-off of run 29, stopped in drc", "-66.9", "-4,956", "-68.5", "", "84 of 432 windows", "125,238", "19,953"
-   "top_layout.rst, run 30", "working copy before 48f413f", "top", "final, extracted", "-76.9", "-5,505", "-10.5", "", "0", "120,638", "19,638"
-   "top_layout.rst, run 31", "working copy before 48f413f", "top", "final, extracted", "-55.0", "-3,068", "-9.6", "", "0", "122,234", "19,657"
-   "top_layout.rst, run 33", "working copy before 48f413f", "top", "final, extracted", "-75.8", "-2,608", "+1.0", "", "0", "121,432", "19,728"
-   "top_layout.rst, run 35", "48f413f", "top", "final, extracted", "-58.4", "-2,450", "-10.3", "", "0", "121,785", "19,706"
+   "top_layout.rst, run 30", "working copy before b9a9d45", "top", "final, extracted", "-76.9", "-5,505", "-10.5", "", "0", "120,638", "19,638"
+   "top_layout.rst, run 31", "working copy before b9a9d45", "top", "final, extracted", "-55.0", "-3,068", "-9.6", "", "0", "122,234", "19,657"
+   "top_layout.rst, run 33", "working copy before b9a9d45", "top", "final, extracted", "-75.8", "-2,608", "+1.0", "", "0", "121,432", "19,728"
+   "top_layout.rst, run 35", "b9a9d45", "top", "final, extracted", "-58.4", "-2,450", "-10.3", "", "0", "121,785", "19,706"
    "ci.rst, rehearsal of 1e01056", "1e01056", "top", "route, extracted", "-66.2", "-2,842", "-3.0", "", "0", "122,011", "19,658"
 
 Slack is the worst setup and hold slack over SS and FF where the stage is extracted. TNS is in ps.

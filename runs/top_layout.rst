@@ -347,6 +347,9 @@ from a working copy with its own build folder.
    "33", "run 31 with the tree aiming at 40 ps of slew in place of 48", "207 + 25", "(run 31's)", "-106.4", "-75.8 / -2.61", "+1.0", "78.5", "33,024, 25,378, 23,262, 596, 374, 0", "121,432"
    "35", "run 31 with three delay cells on each scan input", "207 + 25", "(run 31's)", "-102.8", "-58.4 / -2.45", "-10.3", "65.4", "35,010, 225, 143, 0", "121,785"
 
+Run 35's working copy became commit b9a9d45, whose flow differs from it in comments only;
+runs 31, 33 and 35 take run 31's placement, since the changes after it start at the tree.
+
 Run 30's groups of equal count left the middle copies of the response buffers' gates
 spanning up to 250 um once timing-driven placement had moved their registers, and its first
 placement put one port-stage register 25 fF away from its load (-230.9 ps). Groups by span,

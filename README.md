@@ -17,7 +17,7 @@ The picture is the top after placement, made by `make pictures` from the layout 
 
 ![Top level routed, run 35](doc/images/ocm_top_routed.png)
 
-The second picture is top run 35 after routing (the flow of commit 48f413f), with M5 to M7 shown and the supply straps
+The second picture is top run 35 after routing (the flow of commit b9a9d45), with M5 to M7 shown and the supply straps
 hidden: the climbs of the NoC ports on M7 over the two south slices, the spine between the
 slice rows, and the FCU's log macros at its east end. It was drawn by `flow/image.tcl` in
 OpenROAD from run 35's final DEF (the rule `draw` in `flow/flow.mk`, with the stage set to
