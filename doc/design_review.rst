@@ -43,7 +43,7 @@ check that covers it, or says that none does.
    "L8", "One SCRUB write that both enables scrubbing and lengthens the interval: a bank that was due under the old interval reads once at once, because its due flag is a cycle behind the interval (a read 1,169 cycles after the last one at an interval of 65,535). The specification asks for at least the interval.", "low", "Open. The RTL is unchanged at the slice's sign-off. Software can write the interval before the enable.", "``ocm_top_tb`` scrub (writes the interval first, and accepts one early read a bank)"
    "L9", "Each NoC port climbs 140 um over a south slice on M7 alone, where no repeater can stand. From a BUFx6f the climbs reach about 140 ps of slew at SS and 187 ps at FF against 90 ps (top run 19), and two climbs that swap places can only cross at their ends.", "medium", "Ports and pin buffers in pin order and climbs routed first; the slew is listed as a miss. A floorplan with feed-through buffers in the slices or the NoC pins nearer the spine would answer it.", "listed, no fix"
    "L10", "The top's supply grid was drawn from the plan and first analysed in the sign-off of top run 19: 13.4% on VDD and 16.3% on VSS at the slices, 2 to 4% in the spine and up to 7.8% in the south margin, against 2.4%. Most of the slices' figure comes from the analysis feeding each slice's current in at the middle of its pin rectangles, one line down the slice's middle.", "high", "The slice's supply pins are described in pieces of one band period and the top's M8 and M9 straps are 2.5 times as wide; the project's drop probe on run 19's layout then reads 1.87% on VDD and 3.06% on VSS, the rest at a clock buffer cluster beside the centre channel (runs/top_power.rst). The sign-off of top run 29 reads 2.21% on VDD and 1.95% on VSS.", "closed"
-   "L11", "The wide clock gates of the response path and crossbar drive registers along the whole spine, so their trunks run up to 160 um at the least width on M5 to M7. They cause the clock slew (192 ps), the skew across levels (176 ps) and the hold misses at FF (-80.8 ps) of top run 19. A 50 um bound between tree cells doubled the trunk nets and the route no longer closed (runs 22 and 23).", "high", "None yet. Clock gates per spine half or per lane group would shorten the trunks.", "listed, no fix"
+   "L11", "The wide clock gates of the response path and crossbar drive registers along the whole spine, so their trunks run up to 160 um at the least width on M5 to M7. They cause the clock slew (192 ps), the skew across levels (176 ps) and the hold misses at FF (-80.8 ps) of top run 19. A 50 um bound between tree cells doubled the trunk nets and the route no longer closed (runs 22 and 23).", "high", "The layout copies each such gate for every group of its registers at most 100 um apart (``flow/clock_gate_split.tcl``). Top run 35: the whole sign-off finds no clock pin over the slew limit and passes its clocks check, the skew across the levels is 55.7 ps at SS, and one hold miss of -5.7 ps is left, at a NoC input. The project's stricter clock slew check still reads 65.4 ps at SS at a pclk tree buffer and leaf buffers.", "closed"
 
 The reviews also worked through and found sound head-of-line saturation near
 2.62 accesses a cycle, the order-queue argument that no two ports wait on each

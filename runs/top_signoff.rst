@@ -205,3 +205,85 @@ at FF and -68.5 ps at SS in shift from ``scan_in[40]``) and electrical (slew ove
 766 pins at SS, worst 159.3 ps at ``clkbuf_3_1__f__023855_/A`` and 158.0 ps at the climb end
 ``noc_pin_buffer_2355/A``; and ``scan_in[40]`` reaching logic with no buffer) failed as the
 partial run's reports had shown, and were on the pending list.
+
+Whole sign-off of top run 35
+----------------------------
+
+Top run 35 (``runs/top_layout.rst``; the flow of commit b9a9d45, RTL of cbc8b00, the slice's
+final database and GDS of slice run G) went through the whole command from commit 1e01056,
+with run 35's final DEF, GDS and netlist in ``build/ocm_top/layout`` (no ``--only``):
+
+::
+
+    signoff run signoff/ocm_top.toml -j 12 --out build/signoff/ocm_top_full35
+
+It ran from 06:42 to 08:46, 7,455 s, and printed a verdict:
+
+::
+
+    PASS  size         2 of 2 items passed, 92 s
+    PASS  design       14 of 14 items passed, 99 s
+    PASS  placement    4 of 4 items passed, 108 s
+    PASS  structure    7 of 7 items passed, 131 s
+    PASS  bench        16 of 16 items passed, 296 s
+    PASS  crossings    8 of 8 items passed, 334 s
+    PASS  grid         7 of 7 items passed, 335 s
+    PASS  equiv        6 of 6 items passed, 991 s
+    PASS  parasitics   3 of 3 items passed, 1046 s
+    OPEN  electrical   7 of 13 items passed, 1048 s
+    PASS  macros       11 of 11 items passed, 1063 s
+    OPEN  slack        29 of 36 items passed, 1071 s
+    PASS  corners      11 of 11 items passed, 1076 s
+    PASS  coverage     3 of 3 items passed, 1087 s
+    PASS  rtl          7 of 7 items passed, 1484 s
+    PASS  gatesim      24 of 24 items passed, 1512 s
+    PASS  lvs          7 of 7 items passed, 1684 s
+    PASS  power        4 of 4 items passed, 1732 s
+    PASS  ir           2 of 2 items passed, 2297 s
+    PASS  routing      6 of 6 items passed, 2467 s
+    PASS  mutants      2 of 2 items passed, 2566 s
+    FAIL  drc          3 of 4 items passed, 4369 s
+            fail pending/*: nothing fails under the pending row ocm_top:drc: remove the row
+            note: the deck ran on 444 of the die's 2220 windows; --seed draws others
+            note: 355783 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  exceptions   3 of 3 items passed, 7451 s
+    FAIL  clocks       16 of 17 items passed, 7452 s
+            fail pending/*: nothing fails under the pending row ocm_top:clocks: remove the row
+    PASS  constrained  19 of 19 items passed, 7452 s
+    PASS  sdc          23 of 23 items passed, 7455 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for ocm_top: run once with --record, and commit it
+    SIGNOFF FAIL ocm_top (not signed off): 25 passed; failed: drc, clocks, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+This is the first sign-off of the top with every check run. DRC (258 rules on 444 windows,
+the GDS held to the database) and clocks (register clock-pin slew 39.6 ps at TT, port
+skew within its bounds at every corner and mode) passed in figure; each failed only on its
+pending row, which no longer applied, and both rows have been taken off the list. The
+record check had no figures of the top to compare with: the top had never been signed off
+with ``--record``. Routing, LVS, equivalence, the RTL match, gate-level simulation,
+coverage, mutants and the constraint audit (sdc, constrained, exceptions) pass. The drop
+is 1.468% on VDD and 1.675% on VSS (at most 2.4%), power 637 mW at TT on the workload.
+
+The two open checks, with their report lines shortened:
+
+::
+
+    fail setup/func/SS: -0.075022 ns, noc0_rsp_ready to u_response.g_port[0].group_read_select[0]$_DFFE_PP_/D;
+         118 of 46690 endpoints miss, by 2.629 ns in all
+    fail hold/func/SS: -0.000119 ns, noc1_req_data[98] to g_port[1].u_port_stage.input_data[98]$_DFF_P_/D; 1 of 46683
+    fail hold/func/TT: -0.00294 ns, the same path; 1 endpoint
+    fail hold/func/FF: -0.005729 ns, the same path; 1 endpoint
+    fail hold/shift/SS, TT, FF: the same path and figures
+    fail slew/func/SS: 724 pins over; worst noc_pin_buffer_1507/A 0.2094 ns (at most 0.09)
+    fail slew/func/TT: 420 pins over; slew/func/FF: 276 pins over; shift alike
+
+Setup in shift and at TT and FF passes. Against run 29's sign-off, hold went from -68.5 ps
+(shift, ``scan_in[40]``) and -50.8 ps (FF) to one end at -5.7 ps, and the slew misses at the
+clock trunks are gone; the setup miss is 8 ps deeper (the NoC response ready inputs into
+the group read select copies, 118 ends against 246), and the climbs' ends reach 209.4 ps
+where run 29's reached 158.0 ps. The timer's constraint audit took most of the run: it
+went port by port, 2,624 ports at about 20 to 60 a minute, from about 15 minutes in until
+124 minutes in.

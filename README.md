@@ -26,15 +26,18 @@ final) and scaled to 800 pixels with ImageMagick's `convert`, as `make pictures`
 ## Status
 
 The slice is **signed off**: `signoff run signoff/ocm_slice.toml` gives SIGNOFF PASS on the
-layout of commit 9c80780 (`runs/slice_signoff.rst`). The top is **not signed off**. It has
-been taken through routing, fill and the GDS merge by the committed flow (top run 29,
-commit 23b8132, 0 router violations and 0 unrouted nets in the flow), and a sign-off run on
-that layout that left out the checks of the sources, routing and DRC for time
-(`runs/top_signoff.rst`) passed the drop, power, LVS and equivalence checks; its timing
-reports show setup -66.9 ps at SS and hold -68.5 ps (shift, SS) and -50.8 ps (FF). The committed flow's route has not yet been seen to repeat: runs 24 to 28, before
-the margin and spine change of run 29, ended with 2,539 to about 42,000 router violations.
-So the design as a whole is not signed off. Figures come from the runs named in the last column, recorded in
-`runs/`.
+layout of commit 9c80780 (`runs/slice_signoff.rst`). The top is **not signed off**. Its
+layout of the committed flow (top run 35, flow of commit b9a9d45) routes with no router
+violation and no unrouted net, and the whole sign-off command ran on it from commit
+1e01056 (`runs/top_signoff.rst`, 7,455 s): 25 checks pass, among them drc, lvs, routing,
+equivalence, the RTL match, gate-level simulation, IR drop, power and the constraint
+audit, and the verdict was SIGNOFF FAIL. Drc and clocks failed only on pending rows that
+no longer applied (both since removed), and record because the top had no recorded
+figures; slack (setup -75.0 ps at SS; hold -5.7 ps at one NoC input at FF) and electrical
+(slew at the ends of the NoC climbs over the south slices) stay open. A second whole run
+with `--record` on the same layout, with the rows corrected, is in `runs/top_signoff.rst`.
+So the design as a whole is not signed off. Figures come from the runs named in the last
+column, recorded in `runs/`.
 
 **RTL freeze**: the RTL is frozen at commit cbc8b00. A later RTL change needs a reason from
 a report, a review or a failing test, recorded in `runs/`.
@@ -51,27 +54,32 @@ a report, a review or a failing test, recorded in `runs/`.
 | slice static IR drop | 0.6% | 0.588% | slice sign-off |
 | slice clock-pin slew, skew, latency | 60 ps, 60 ps, about 300 ps | 32.2 ps at TT (57.8 ps at SS), 28.8 ps, 238 ps | slice sign-off, slice run G |
 | slice outline and utilization | 2:1 at 62% | 278.2 x 140.3 um, 62.31% | slice sign-off |
-| top setup and hold, sign-off | at least 0 | setup -66.9 ps at SS; hold -68.5 ps at SS in shift, -50.8 ps at FF | timing reports of the partial sign-off of run 29 |
-| top setup and hold, flat across the levels | at least 0 | setup -96.3 ps at SS, hold -55.9 ps at FF (func) | own flat timing, run 29 |
-| top router violations | none | 0 in the flow (run 29, committed flow of 23b8132); 2,539 to about 42,000 in runs 24 to 28 before the margin and spine change | `runs/top_layout.rst` |
-| top clock-pin slew | 60 ps | 167.5 ps at SS | own check, run 29 |
-| top static IR drop | 2.4% | 2.21% VDD, 1.95% VSS | top sign-off of run 29 (partial, `runs/top_signoff.rst`) |
-| top outline | about 2:1 | 592.3 x 360.7 um, 1.64:1 | top run 29 |
-| SLVT share | at most 32% of instances | slice 8.6%, top 14.4% | slice run G, top run 29 (flow summary) |
-| reserved M6 tracks empty | no wire or via | slice none on 736 tracks, top none on 1,472 | own check, slice run G, top run 29 |
-| clock trunks on M5 and above, pin access aside | all | slice 223.6 um, top 40.8 um below M5 beyond 1.5 um of a pin (1,144.1 um in all) | own check, slice run G, top run 29 |
+| top setup and hold, sign-off | at least 0 | setup -75.0 ps at SS (118 ends); hold -5.7 ps at FF at one end | whole sign-off of run 35 |
+| top setup and hold, flat across the levels | at least 0 | setup -61.1 ps at SS, hold -16.9 ps at FF (func and shift) | own flat timing, run 35 |
+| top router violations | none | 0 in the flow (runs 29 to 35 and the CI rehearsal of 1e01056); sign-off routing and drc pass | run 35, whole sign-off of run 35, `runs/ci.rst` |
+| top clock-pin slew | 60 ps | 65.4 ps at SS, 60.2 ps at TT at tree buffers (own check); 39.6 ps at TT at registers (sign-off clocks) | own check and whole sign-off, run 35 |
+| top skew across the levels, insertion | 120 ps, 650 ps | 55.7 ps, 503.1 ps at SS | own check, run 35 |
+| top static IR drop | 2.4% | 1.468% VDD, 1.675% VSS | whole sign-off of run 35 |
+| top outline | about 2:1 | 592.3 x 360.7 um, 1.64:1 | top runs 29 to 35 |
+| SLVT share | at most 32% of instances | slice 8.6%, top 15.8% | slice run G, top run 35 (flow summary) |
+| reserved M6 tracks empty | no wire or via | slice none on 736 tracks, top none on 1,472 | own check, slice run G, top run 35 |
+| clock trunks on M5 and above, pin access aside | all | slice 223.6 um, top 268.6 um below M5 beyond 1.5 um of a pin (1,645.6 um in all) | own check, slice run G, top run 35 |
 
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the design review table, the two Murphi
 models (`make model`), the full RTL of both levels (frozen), both benches with their
 figures, coverage and mutant scores, the constraints by mode, the grade script, synthesis
-and equivalence of both levels, the slice signed off, the top routed to GDS once, the
-project's own checks with their planted faults, and flat timing across the hierarchy.
+and equivalence of both levels, the slice signed off, the top routed to GDS with no router
+violation and taken through the whole sign-off (drc, lvs, routing, IR drop, clocks and the
+constraint audit pass), the top's skew across the levels and IR drop, the project's own
+checks with their planted faults, and flat timing across the hierarchy.
 
-Open, each listed in `signoff/pending` with its figure: the top's timing, clock slew and
-skew, IR drop and outline; router violations of the committed top flow; clock trunks below
-M5 at both levels. Weaknesses without a fix are in `doc/design_review.rst` (rows L1 to L11).
+Open, each listed in `signoff/pending` with its figure: the top's setup (NoC response
+ready inputs into the group read select copies) and one NoC input's hold; slew at the ends
+of the NoC climbs over the south slices; the top's clock-tree slew in the project's
+stricter check; the top's outline; clock trunks below M5 at both levels. Weaknesses without
+a fix are in `doc/design_review.rst` (rows L1 to L11).
 
 ## Building and testing
 
@@ -86,12 +94,11 @@ unrouted nets and slack of each level's last stage, against `signoff/pending`), 
 project's floorplan, scan, Vt and decoder-copy checks with their planted faults, and the
 equivalence of each level's last layout netlist with its RTL.
 
-The last full CI pass was at commit 1ef27a4, when CI took the top only to placement. A
-run of `.ci/run` on a clean clone of commit 2919939 (the present flow) reached the flow
-gate in 4,430 s and failed there on 6 unrouted nets of the top, which
-`signoff/pending` now lists; the rest of `make ci` then passed in that clone in 108 s
-(`runs/ci.rst`). CI passes only on the pending rows for the top's flow gate until the top
-routes clean.
+CI passed on commit 25df025 (the flow of run 29). On a clean clone of commit 1e01056, the
+flow of run 35, CI's steps pass in parts: the slice's bench, both levels through detailed
+routing (about 18 minutes, the top with 0 router violations), the early sign-off, the flow
+gate against `signoff/pending`, the project's checks and the layout equivalence
+(`runs/ci.rst`); the top's bench was left out of that rehearsal.
 
 Other targets: `make signoff` (every level to GDS, the whole sign-off, then the project's
 routed checks: clock routing, clock slew, skew and insertion, flat timing across the
