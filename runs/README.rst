@@ -46,6 +46,8 @@ run, with the paths or report lines behind it, is in the file named in the first
    "top_layout.rst, run 33", "working copy before b9a9d45", "top", "final, extracted", "-75.8", "-2,608", "+1.0", "", "0", "121,432", "19,728"
    "top_layout.rst, run 35", "b9a9d45", "top", "final, extracted", "-58.4", "-2,450", "-10.3", "", "0", "121,785", "19,706"
    "ci.rst, rehearsal of 1e01056", "1e01056", "top", "route, extracted", "-66.2", "-2,842", "-3.0", "", "0", "122,011", "19,658"
+   "top_signoff.rst, run 35", "b9a9d45, configuration of 1e01056", "top", "whole sign-off of run 35, SIGNOFF FAIL on two stale rows and record", "-75.0", "-2,629", "-5.7", "", "0", "121,785", "19,706"
+   "top_signoff.rst, run 35, recorded", "b9a9d45, configuration of 365407c", "top", "whole sign-off of run 35, SIGNOFF OPEN", "-75.0", "-2,629", "-5.7", "", "0", "121,785", "19,706"
 
 Slack is the worst setup and hold slack over SS and FF where the stage is extracted. TNS is in ps.
 Cell area is in um2, without fill and taps. A blank field was not measured in that run.

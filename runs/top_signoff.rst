@@ -287,3 +287,54 @@ the group read select copies, 118 ends against 246), and the climbs' ends reach 
 where run 29's reached 158.0 ps. The timer's constraint audit took most of the run: it
 went port by port, 2,624 ports at about 20 to 60 a minute, from about 15 minutes in until
 124 minutes in.
+
+Whole sign-off of top run 35 with its figures recorded
+------------------------------------------------------
+
+With the drc and clocks rows off the pending list (commit 365407c), the whole command ran
+again on the same layout, with ``--record``:
+
+::
+
+    signoff run signoff/ocm_top.toml -j 12 --record --out build/signoff/ocm_top_full35b
+
+It ran from 08:45 to 10:51, 7,146 s in its checks:
+
+::
+
+    PASS  size         2 of 2 items passed, 88 s
+    PASS  placement    4 of 4 items passed, 95 s
+    PASS  design       14 of 14 items passed, 100 s
+    PASS  structure    7 of 7 items passed, 120 s
+    PASS  bench        16 of 16 items passed, 247 s
+    PASS  grid         7 of 7 items passed, 277 s
+    PASS  crossings    8 of 8 items passed, 284 s
+    PASS  equiv        6 of 6 items passed, 293 s
+    PASS  parasitics   3 of 3 items passed, 1045 s
+    OPEN  electrical   7 of 13 items passed, 1046 s
+    PASS  macros       11 of 11 items passed, 1055 s
+    OPEN  slack        29 of 36 items passed, 1073 s
+    PASS  corners      11 of 11 items passed, 1083 s
+    PASS  coverage     3 of 3 items passed, 1088 s
+    PASS  rtl          7 of 7 items passed, 1460 s
+    PASS  lvs          7 of 7 items passed, 1679 s
+    PASS  gatesim      24 of 24 items passed, 1858 s
+    PASS  power        4 of 4 items passed, 1868 s
+    PASS  routing      6 of 6 items passed, 2369 s
+    PASS  ir           2 of 2 items passed, 2573 s
+    PASS  mutants      2 of 2 items passed, 2711 s
+    PASS  drc          3 of 3 items passed, 4296 s
+    PASS  exceptions   3 of 3 items passed, 7141 s
+    PASS  clocks       16 of 16 items passed, 7142 s
+    PASS  constrained  19 of 19 items passed, 7142 s
+    PASS  sdc          23 of 23 items passed, 7146 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN ocm_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Everything that failed is on the pending list: the slack and electrical lines are those of
+the first run, word for word. The 17 figures it wrote are committed in
+``runs/signoff.csv`` (setup -0.075022 ns, hold -0.005729 ns, 637.0 mW, wire 1.81 m,
+95,890 timed ends, 18 exceptions over 980 ends).

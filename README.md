@@ -26,18 +26,16 @@ final) and scaled to 800 pixels with ImageMagick's `convert`, as `make pictures`
 ## Status
 
 The slice is **signed off**: `signoff run signoff/ocm_slice.toml` gives SIGNOFF PASS on the
-layout of commit 9c80780 (`runs/slice_signoff.rst`). The top is **not signed off**. Its
-layout of the committed flow (top run 35, flow of commit b9a9d45) routes with no router
-violation and no unrouted net, and the whole sign-off command ran on it from commit
-1e01056 (`runs/top_signoff.rst`, 7,455 s): 25 checks pass, among them drc, lvs, routing,
-equivalence, the RTL match, gate-level simulation, IR drop, power and the constraint
-audit, and the verdict was SIGNOFF FAIL. Drc and clocks failed only on pending rows that
-no longer applied (both since removed), and record because the top had no recorded
-figures; slack (setup -75.0 ps at SS; hold -5.7 ps at one NoC input at FF) and electrical
-(slew at the ends of the NoC climbs over the south slices) stay open. A second whole run
-with `--record` on the same layout, with the rows corrected, is in `runs/top_signoff.rst`.
-So the design as a whole is not signed off. Figures come from the runs named in the last
-column, recorded in `runs/`.
+layout of commit 9c80780 (`runs/slice_signoff.rst`). The top is **not signed off**:
+`signoff run signoff/ocm_top.toml` gives **SIGNOFF OPEN** on top run 35 (the flow of commit
+b9a9d45, run from commit 365407c with `--record`; `runs/top_signoff.rst`). 27 checks pass,
+among them drc, lvs, routing, equivalence, the RTL match, gate-level simulation, IR drop,
+power, clocks and the constraint audit; slack (setup -75.0 ps at SS at the NoC response
+ready inputs; hold -5.7 ps at FF at one NoC input) and electrical (slew at the ends of the
+NoC climbs over the south slices) are open and listed in `signoff/pending`. The first
+whole run on that layout ended SIGNOFF FAIL only on two pending rows that no longer applied
+and on the top's figures not yet recorded. So the design as a whole is not signed off.
+Figures come from the runs named in the last column, recorded in `runs/`.
 
 **RTL freeze**: the RTL is frozen at commit cbc8b00. A later RTL change needs a reason from
 a report, a review or a failing test, recorded in `runs/`.
@@ -54,7 +52,7 @@ a report, a review or a failing test, recorded in `runs/`.
 | slice static IR drop | 0.6% | 0.588% | slice sign-off |
 | slice clock-pin slew, skew, latency | 60 ps, 60 ps, about 300 ps | 32.2 ps at TT (57.8 ps at SS), 28.8 ps, 238 ps | slice sign-off, slice run G |
 | slice outline and utilization | 2:1 at 62% | 278.2 x 140.3 um, 62.31% | slice sign-off |
-| top setup and hold, sign-off | at least 0 | setup -75.0 ps at SS (118 ends); hold -5.7 ps at FF at one end | whole sign-off of run 35 |
+| top setup and hold, sign-off | at least 0 | setup -75.0 ps at SS (118 ends); hold -5.7 ps at FF at one end | whole sign-off of run 35 (SIGNOFF OPEN) |
 | top setup and hold, flat across the levels | at least 0 | setup -61.1 ps at SS, hold -16.9 ps at FF (func and shift) | own flat timing, run 35 |
 | top router violations | none | 0 in the flow (runs 29 to 35 and the CI rehearsal of 1e01056); sign-off routing and drc pass | run 35, whole sign-off of run 35, `runs/ci.rst` |
 | top clock-pin slew | 60 ps | 65.4 ps at SS, 60.2 ps at TT at tree buffers (own check); 39.6 ps at TT at registers (sign-off clocks) | own check and whole sign-off, run 35 |
