@@ -338,3 +338,36 @@ Everything that failed is on the pending list: the slack and electrical lines ar
 the first run, word for word. The 17 figures it wrote are committed in
 ``runs/signoff.csv`` (setup -0.075022 ns, hold -0.005729 ns, 637.0 mW, wire 1.81 m,
 95,890 timed ends, 18 exceptions over 980 ends).
+
+The project's own checks on run 35
+----------------------------------
+
+Run with the scripts of commit 1e01056 on run 35's final netlist and parasitics, with the
+slices' of slice run G (``make clock-tree flat-timing clock-slew clock-routing
+CLOCK_LEVELS=ocm_top`` in run 35's build folder, ``make scan-shift CLOCK_LEVELS=ocm_top``,
+``make ocm_top-lec-layout``, and ``make ir-split`` on this sign-off's report and the slice's):
+
+::
+
+    PASS skew_clk      SS: 55.7 ps over 72744 sinks (at most 120); TT 40.9 ps; FF 33.0 ps
+    PASS insertion_clk SS: 503.1 ps at u_fcu.u_queue.g_entry[16].entry[0]$_DFF_P_/CLK (at most 650)
+    FAIL flat_setup_ss_func worst -61.1 ps, total -2397.0 ps, 129 ends miss        (pending)
+    FAIL flat_hold_ss_func  worst -1.8 ps, 1 ends miss                             (pending)
+    PASS flat_setup_ss_shift worst 448.9 ps
+    FAIL flat_hold_ss_shift worst -1.8 ps, 1 ends miss                             (pending)
+    PASS flat_setup_ff_func worst 114.8 ps
+    FAIL flat_hold_ff_func  worst -16.9 ps, total -92.7 ps, 52 ends miss           (pending)
+    PASS flat_setup_ff_shift worst 560.4 ps
+    FAIL flat_hold_ff_shift worst -16.9 ps, total -92.7 ps, 52 ends miss           (pending)
+    FAIL clock_slew    SS: worst 65.4 ps at clkbuf_2_0_0_pclk/A, 4 pins over; TT 60.2 ps, 1 pin (pending)
+    PASS clock_slew    FF: worst 58.4 ps
+    PASS trunk_routed  775 of 775 trunk nets routed
+    FAIL trunk_layers  31203.8 um of trunk wire, 1645.6 um below M5, 268.6 um beyond 1.5 um of a pin (pending)
+    PASS m6_tracks     0 shapes on 1472 reserved M6 tracks in 46 bands
+    PASS scan_shift    56 of 56 chains, every bit out as sent
+    PASS lec-layout    EQUIVALENT (exit 0), mode settled, 13 s
+    PASS ir_split      ocm_slice 0.588%, ocm_top 1.675%, sum 2.263% (at most 3.0%)
+
+The flat hold misses are the NoC request inputs into their port registers, the paths of
+the sign-off's one hold miss, and the flat setup misses start at the NoC response ready
+inputs and the APB address inputs, as in the sign-off.
