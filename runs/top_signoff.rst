@@ -369,5 +369,5 @@ CLOCK_LEVELS=ocm_top`` in run 35's build folder, ``make scan-shift CLOCK_LEVELS=
     PASS ir_split      ocm_slice 0.588%, ocm_top 1.675%, sum 2.263% (at most 3.0%)
 
 The flat hold misses are the NoC request inputs into their port registers, the paths of
-the sign-off's one hold miss, and the flat setup misses start at the NoC response ready
-inputs and the APB address inputs, as in the sign-off.
+the sign-off's one hold miss; the flat setup misses start at the NoC response ready inputs
+(the sign-off's worst paths too), the APB address inputs and the bridge's response words.
