@@ -12,12 +12,13 @@ set stage $::env(STAGE)
 set ::clock_tree_built [expr {$stage in {cts route final}}]
 read_db $out/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc $::env(SDC)
+# the SDC after the parasitics, which its port reference is chosen on
 if {$stage in {route final}} {
   read_spef $out/$stage.spef
 } else {
   estimate_parasitics -placement
 }
+read_sdc $::env(SDC)
 
 # The supply pins are the slice's M6 straps, each one rectangle the width of
 # the slice. A drop analysis at the top feeds a block's current in at the

@@ -173,9 +173,8 @@ save_stage tree
 
 # timing behind the tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-free_scan_enable
 estimate_parasitics -placement
+read_sdc_on_parasitics
 apply_cell_rules 1
 repair_timing -setup -skip_pin_swap
 apply_hold_cell_rules

@@ -20,9 +20,7 @@ define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 proc read_extraction {spef} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
-  foreach corner_name [string tolower $::corners] {
-    read_spef -corner $corner_name $spef
-  }
+  read_extraction_spef $spef
 }
 
 # violations
@@ -443,11 +441,14 @@ proc nets_in_log {log message} {
   return [lsort -unique $names]
 }
 
-# a timing violation at either corner, or a pin over its slew or load limit,
-# calls for a round of repair
+# a timing violation at either corner, hold under half the level's hold
+# margin, or a pin over its slew or load limit, calls for a round of repair;
+# sign-off's own extraction read the slice's port hold up to 2.9 ps under the
+# flow's (slice run I at FF)
 proc misses {figures} {
+  set hold_floor [expr {$::hold_margin / 2.0}]
   foreach corner_name [string tolower $::corners] {
-    if {[dict get $figures setup_$corner_name] < 0 || [dict get $figures hold_$corner_name] < 0} {
+    if {[dict get $figures setup_$corner_name] < 0 || [dict get $figures hold_$corner_name] < $hold_floor} {
       return 1
     }
   }
@@ -550,7 +551,7 @@ while {$rounds < 3 && [misses $figures]} {
     repair_timing -setup -skip_pin_swap
   }
   apply_hold_cell_rules
-  if {[sta::worst_slack_cmd min] < 0} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin / 2.0} {
     repair_timing -hold -hold_margin $hold_margin
   }
   apply_cell_rules

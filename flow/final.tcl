@@ -19,6 +19,6 @@ write_verilog -remove_cells $physical_cells $out/final.v
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
-read_spef $out/final.spef
+read_extraction_spef $out/final.spef
 set stage final
 source $::env(FLOW_DIR)/reports.tcl

@@ -128,7 +128,7 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
   estimate_parasitics -global_routing
 } else {
   write_spef $out/route.spef
-  read_spef $out/route.spef
+  read_extraction_spef $out/route.spef
 }
 set stage route
 source $::env(FLOW_DIR)/reports.tcl

@@ -102,6 +102,31 @@ proc free_scan_enable {} {
   }
 }
 
+# Port budgets count from the register whose clock arrival lies nearest the
+# mean (at_mean_arrival in the SDC), and that register is chosen when the SDC
+# is read. Chosen before the extraction, on unloaded wires, it was clocked
+# 5.7 ps after the mean at FF once the wires were extracted (slice run I): the
+# flow read hold +5.0 ps at scan_in[8] where sign-off, which chooses on the
+# extracted layout, read -3.6 ps. A stage that brings in new parasitics reads
+# the SDC again after them.
+proc read_sdc_on_parasitics {} {
+  read_sdc $::env(SDC)
+  free_scan_enable
+}
+
+# the extraction in a SPEF, read for each corner on its own, and the SDC after
+# it
+proc read_extraction_spef {spef} {
+  if {[llength $::corners] > 1} {
+    foreach corner_name [string tolower $::corners] {
+      read_spef -corner $corner_name $spef
+    }
+  } else {
+    read_spef $spef
+  }
+  read_sdc_on_parasitics
+}
+
 proc save_stage {name} {
   write_db $::env(OUT)/$name.odb
 }
