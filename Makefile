@@ -34,15 +34,26 @@ early: $(foreach level,$(LEVELS_ALL),$(BUILD)/$(level)/layout/place.odb)
 
 ci: bench layout-ci early flow-gate checks check-faults lec-layout
 
-# every level to GDS, the whole sign-off of each, then the project's own checks
+# every level to GDS, the whole sign-off of each (the slice first, since the
+# top's run reads the slice's), recorded in runs/signoff.csv; 8 workers keep
+# the top's run within the machine's 47 GB
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?= --record -j $(SIGNOFF_JOBS)
+
 signoff-run: layout-gds
 	for level in $(LEVELS_ALL); do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	exit $${status:-0}
 
-signoff: signoff-run
-	$(MAKE) ir-split checks
+# the sign-off, the project's own checks and the hand-off views; a failed
+# sign-off still runs the checks and builds the views, and fails the target
+signoff:
+	@status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) ir-split checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
 
 # views of both levels, the grade and its timing reports
 handoff: $(foreach level,$(LEVELS_ALL),$(level)-handoff) $(HANDOFF)/grade.tcl grade-reports
