@@ -51,7 +51,7 @@ signoff-run: layout-gds
 signoff:
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) ir-split checks || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 

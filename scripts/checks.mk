@@ -278,7 +278,10 @@ reset-x:
 	  $(call reset_x,$(level),$(CHECK_OUT)/reset_$(level),$(call rtl_files,$(level))))) \
 	$(call finish,reset-x)
 
-signoff: clock-routing clock-slew clock-tree flat-timing scan-shift reset-x
+# the project's own checks on the final layouts, which the signoff target runs
+# after the sign-off command (a prerequisite of that target would run before
+# the layouts exist)
+OWN_CHECKS := clock-routing clock-slew clock-tree flat-timing scan-shift reset-x ir-split checks lec-layout check-faults
 
 # planted faults of the routed checks, on scratch copies of the slice
 ROUTED_FAULT_SOURCE = $(call routed_database,ocm_slice)
