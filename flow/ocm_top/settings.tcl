@@ -83,9 +83,13 @@ set clock_buffer_distance 60
 # 85.2 ps and the hold miss at FF from -55.9 to -10.5 ps (run 30).
 set clock_gate_span 100
 
-# The trunk rule takes double spacing on M5 to M7 and no extra width, and
-# trunk cells in or beside a reserved M6 band move off it, as in the slice:
-# trunk wire below M5 beyond pin access fell from 195.5 to 15.4 um on one
-# placement (top runs 45 and 46).
-set clock_rule_layers M5:M7
+# Trunk cells in or beside a reserved M6 band move off it, and the trunk rule
+# takes double spacing on M5 alone, as in the slice. With the rule on M5 to
+# M7, trunk wire below M5 beyond pin access fell from 195.5 to 15.4 um on one
+# placement (top runs 45 and 46) but came back on the next ones (176.3 and
+# 147.3 um, runs 47 and 48), in the gate trees of the column's band rows: a
+# rule on M6, a third of whose tracks are reserved there, prices a trunk's
+# horizontal runs onto M4, which the slice's trials measured (106.5 um with
+# the rule on M5 and M6, 0 with M5 alone, slice run H).
+set clock_rule_layers M5
 set clock_cells_off_bands 1
