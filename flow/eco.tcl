@@ -82,6 +82,97 @@ proc report_pin {name} {
 
 # setup and hold at each corner, pins over their slew and load limits, and
 # the data nets that hold them
+# Trunk steps below M5
+# A trunk of the tree keeps to M5 and above beyond 1.5 um of its pins. Where
+# the router steps between two M5 tracks on M4, it found no room for the
+# trunk rule's spacing beside a signal wire on the next track (slice, one
+# 0.12 um step on clknet_leaf_0_clk beside the M5 wires of two signal nets).
+# Such a trunk and the nets with M4 or M5 wire within 0.3 um across and 3 um
+# along the step lose their wires and are routed again, the trunk with them.
+set trunk_reach 1.5
+proc trunk_steps {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set reach [expr {round($::trunk_reach * $dbu)}]
+  set level [[[ord::get_db_tech] findLayer M5] getRoutingLevel]
+  set steps {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+    }]
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $level} {
+        continue
+      }
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      set near 0
+      foreach pin $pins {
+        lassign $pin x0 y0 x1 y1
+        if {[lindex $box 0] >= $x0 && [lindex $box 1] >= $y0 && [lindex $box 2] <= $x1 && [lindex $box 3] <= $y1} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        lappend steps [list $net $box]
+      }
+    }
+  }
+  return $steps
+}
+
+# the trunks with steps and the nets beside each step
+proc trunk_step_nets {steps} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set across [expr {round(0.3 * $dbu)}]
+  set along [expr {round(3.0 * $dbu)}]
+  set regions {}
+  set names {}
+  foreach step $steps {
+    lassign $step net box
+    lappend names [$net getName]
+    lassign $box x0 y0 x1 y1
+    lappend regions [list [expr {$x0 - $across}] [expr {$y0 - $along}] [expr {$x1 + $across}] [expr {$y1 + $along}]]
+  }
+  if {![llength $regions]} {
+    return {}
+  }
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin [$net getWire]
+    set beside 0
+    while {!$beside && [$iterator next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M4 M5}} {
+        continue
+      }
+      foreach region $regions {
+        lassign $region x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+          set beside 1
+          break
+        }
+      }
+    }
+    if {$beside} {
+      lappend names [$net getName]
+    }
+  }
+  return [lsort -unique $names]
+}
+
 proc census {label} {
   set figures [dict create]
   foreach corner_name [string tolower $::corners] {
@@ -133,12 +224,15 @@ proc census {label} {
   dict set figures clock_slew_pins $clock_misses
   dict set figures clock_slew_ps [format %.1f [worst_sink_slew [clock_nets]]]
   dict set figures data_nets $nets
+  set steps [trunk_steps]
+  dict set figures trunk_steps [llength $steps]
+  dict set figures trunk_step_list $steps
 
-  puts [format "eco: %s: setup %s, hold %s; data slew %d pins, worst %s ps; load %d pins; clock pins over the limit %d, worst %s ps" \
+  puts [format "eco: %s: setup %s, hold %s; data slew %d pins, worst %s ps; load %d pins; clock pins over the limit %d, worst %s ps; trunk steps below M5 %d" \
     $label [join [lmap corner_name [string tolower $::corners] {format "%s %s" $corner_name [dict get $figures setup_$corner_name]}] ", "] \
     [join [lmap corner_name [string tolower $::corners] {format "%s %s" $corner_name [dict get $figures hold_$corner_name]}] ", "] \
     [dict get $figures data_slew_pins] [dict get $figures data_slew_ps] [dict get $figures load_pins] \
-    [dict get $figures clock_slew_pins] [dict get $figures clock_slew_ps]]
+    [dict get $figures clock_slew_pins] [dict get $figures clock_slew_ps] [dict get $figures trunk_steps]]
   return $figures
 }
 
@@ -441,19 +535,20 @@ proc nets_in_log {log message} {
   return [lsort -unique $names]
 }
 
-# a timing violation at either corner, hold under half the level's hold
-# margin, or a pin over its slew or load limit, calls for a round of repair;
-# sign-off's own extraction read the slice's port hold up to 2.9 ps under the
-# flow's (slice run I at FF)
+# slack under half the level's setup or hold margin at either corner, or a
+# pin over its slew or load limit, calls for a round of repair; sign-off's own
+# extraction read the slice's port hold up to 2.9 ps under the flow's (slice
+# run I at FF) and the top's setup 2.1 ps under it (top run 48 at SS)
 proc misses {figures} {
+  set setup_floor [expr {$::setup_margin / 2.0}]
   set hold_floor [expr {$::hold_margin / 2.0}]
   foreach corner_name [string tolower $::corners] {
-    if {[dict get $figures setup_$corner_name] < 0 || [dict get $figures hold_$corner_name] < $hold_floor} {
+    if {[dict get $figures setup_$corner_name] < $setup_floor || [dict get $figures hold_$corner_name] < $hold_floor} {
       return 1
     }
   }
   return [expr {[dict get $figures data_slew_pins] + [dict get $figures load_pins]
-    + [dict get $figures clock_slew_pins] > 0}]
+    + [dict get $figures clock_slew_pins] + [dict get $figures trunk_steps] > 0}]
 }
 
 read_extraction $out/eco.spef
@@ -547,8 +642,8 @@ while {$rounds < 3 && [misses $figures]} {
 
   # timing, which the clock edits may have moved
   apply_cell_rules 1
-  if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -skip_pin_swap
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin / 2.0} {
+    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   }
   apply_hold_cell_rules
   if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin / 2.0} {
@@ -606,8 +701,9 @@ while {$rounds < 3 && [misses $figures]} {
       lappend touched {*}[lindex $entry 3]
     }
   }
-  set cleared [clear_wires [lsort -unique $touched]]
-  puts "eco: round $rounds, $changed cells new, removed or changed, wires taken off $cleared nets"
+  set stepped [trunk_step_nets [dict get $figures trunk_step_list]]
+  set cleared [clear_wires [lsort -unique [concat $touched $stepped]]]
+  puts "eco: round $rounds, $changed cells new, removed or changed, [llength $stepped] nets at trunk steps, wires taken off $cleared nets"
 
   set trunk_nets {}
   foreach net [$block getNets] {
@@ -688,7 +784,7 @@ set summary [open $reports/eco_figures.txt w]
 puts $summary "rounds $rounds"
 foreach {label values} [list before $before after $figures] {
   dict for {key value} $values {
-    if {$key ne "data_nets"} {
+    if {$key ni {data_nets trunk_step_list}} {
       puts $summary "${label}_$key $value"
     }
   }

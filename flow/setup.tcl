@@ -134,6 +134,10 @@ proc save_stage {name} {
 # hold slack that repair keeps in hand, unless a level's settings raise it
 set hold_margin 0
 
+# setup slack that the stage after routing keeps in hand, unless a level's
+# settings raise it
+set setup_margin 0
+
 # cell choice
 # small-drive cells crowd the pin tracks, and RVT stays out of repair so that
 # the only RVT cells are the instantiated clock gates; SLVT only where a step

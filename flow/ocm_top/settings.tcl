@@ -93,3 +93,7 @@ set clock_gate_span 100
 # the rule on M5 and M6, 0 with M5 alone, slice run H).
 set clock_rule_layers M5
 set clock_cells_off_bands 1
+
+# Sign-off's extraction read the top's setup 2.1 ps under the flow's (run 48);
+# the stage after routing repairs setup under 5 ps, to 10 ps
+set setup_margin 10
