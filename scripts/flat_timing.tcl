@@ -40,19 +40,29 @@ link_design -hier $level
 set ::clock_tree_built 1
 read_sdc constraints/${level}_$mode.sdc
 
-set partitions {}
-foreach {path spef} $::env(CHECK_SPEFS) {
-  if {![file exists $spef]} {
-    puts "FAIL parasitics    $spef is missing"
-    exit 1
+proc read_partition_spefs {} {
+  set partitions {}
+  foreach {path spef} $::env(CHECK_SPEFS) {
+    if {![file exists $spef]} {
+      puts "FAIL parasitics    $spef is missing"
+      exit 1
+    }
+    if {$path eq "-"} {
+      read_spef $spef
+    } else {
+      read_spef -path $path $spef
+      lappend partitions $path
+    }
   }
-  if {$path eq "-"} {
-    read_spef $spef
-  } else {
-    read_spef -path $path $spef
-    lappend partitions $path
-  }
+  return $partitions
 }
+set partitions [read_partition_spefs]
+
+# the SDC once more on the read wires, so that the port reference is the
+# register nearest the extracted mean clock arrival, and the SPEFs once more
+# for the port loads that it sets (scripts/read_timing.tcl)
+read_sdc constraints/${level}_$mode.sdc
+read_partition_spefs
 puts "INFO timing        $level flat, corner $corner, mode $mode, partitions $partitions"
 
 # every slice instance must be linked to its netlist, not left a black box

@@ -42,4 +42,13 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   write_spef $spef
 }
 read_spef $spef
+
+# The SDC once more, now that the wires are read: its port budgets count from
+# the register nearest the mean clock arrival, chosen when the SDC is read,
+# and chosen on unloaded wires it put the top's port reference 55 ps after the
+# extracted mean at SS (the grade report of release 1.0 read -6.9 ps at a port
+# path that the sign-off passed). The SPEF once more after it, for the port
+# loads that the SDC sets.
+read_sdc $sdc
+read_spef $spef
 puts "INFO timing        corner $corner, mode $mode, $sdc, $spef"
