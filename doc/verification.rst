@@ -206,22 +206,27 @@ Mutants and coverage are sign-off checks. Mutants run from the first landing
 whose bench passes, and coverage from RTL freeze. A surviving mutant leads to a
 better test or to a row in *Aegina-OCM design review*.
 
-A mutant run of the slice bench at commit 7da6d24 caught 27 of 30 mutants
-(90%, at least 85 required) and 19 of 20 control mutants (95%, at least 70).
-The survivors are:
+The whole sign-offs of release 1.0 (``runs/release.rst``) caught, on the slice
+bench, 29 of 30 mutants over all modules (96.7%, at least 85 required) and 19 of
+20 in control logic (95%, at least 70), and on the top bench 30 of 30 and 18 of
+20 (100% and 90%). Lines and branches are covered at 100% and 100% in the slice
+and at 99.6% and 97.9% at the top. The survivors, each with the run that first
+showed it in ``runs/bench.rst``:
 
 .. csv-table::
-   :header: "Mutant", "Meaning"
-   :widths: 50, 50
+   :header: "Level", "Mutant", "Meaning"
+   :widths: 10, 45, 45
 
-   "self-test injection of the slice input checker, lane 3 bit 6, stuck at 0", "the expected difference comes from the same wire, so the test passes (design review L1)"
-   "bit 4 of bank 3's write-back row inverted", "the write-back goes to another row, and no later read of that row is checked"
-   "the scrubber's idle condition stuck at 1 for bank 1", "a scrub read in a write-back cycle is not seen at the ports"
-   "bank 2's corrected-word compare stuck at agree", "cannot be shown from the ports (design review L3)"
+   "slice", "30: ``~init_active`` stuck at 1 in the issue logic", "a request issued during initialization, which the slice protocol forbids, so no legal stimulus shows it"
+   "slice", "105: bank 2's corrected-word compare stuck at agree", "cannot be shown from the ports (design review L3)"
+   "top", "91: the port stage checker's reset held inactive in the FCU's ``log_read_pending``", "changes the register only in the second cycle of a core reset, whose minimum is 40 cycles"
+   "top", "92: the slice input checker's ``test_arm`` stuck at 0", "the checker compares against the same register that holds the injected bit (design review L1; an induction proof of the checker against its mutant passed)"
 
-The second survivor is a gap in the bench, not in the design. A read of the
-neighbouring rows after each write-back would catch it. Coverage has not been
-run.
+An earlier slice run at commit 7da6d24 (27 of 30) left four survivors: the
+self-test injection of the input checker (design review L1), a bit of a
+write-back row, the scrubber's idle condition and bank 2's compare. The slice
+bench has gained the held-write, written-back-row and protocol-model cases since
+(``runs/bench.rst``).
 
 Project check scripts
 ---------------------
@@ -290,15 +295,17 @@ whose database is missing fails the target.
 Runs on the final layouts
 -------------------------
 
-The final layouts are slice run I and top run 48. On them the following have run: the
-whole sign-off of each level (gate-level simulation of the bench on the synthesized and
-routed netlists, equivalence, coverage and mutants included), the scan shift simulation
-through all 68 chains, the four-state reset simulation, flat timing across the levels at
-SS and FF in both modes, and the project's checks of the floorplan, Vt mix, decoder
-copies, clock trunk layers, M6 bands, clock-pin slew at every corner and mode, skew,
-insertion delay and the split IR budget. The run records in ``runs/`` give each result.
+The final layouts are slice run J and top run 51, built by ``make signoff THREADS=8``
+from a clean clone of the release commit. That one command ran, on them: the whole
+sign-off of each level (gate-level simulation of the bench on the synthesized and routed
+netlists, equivalence, coverage and mutants included), the scan shift simulation through
+all 68 chains, the four-state reset simulation, flat timing across the levels at SS and
+FF in both modes, the project's checks of the floorplan, Vt mix, decoder copies, clock
+trunk layers, M6 bands, clock-pin slew at every corner and mode, skew, insertion delay
+and the split IR budget, the planted faults of those checks, the equivalence of each
+level's layout netlist with its RTL, and the hand-off views with their grade reports.
+``runs/release.rst`` gives each result.
 
 Not run on the final layouts: the TT corner in the flow's own repair (the flow repairs
-at SS and FF, and the sign-off found one scan input's hold short at TT on the slice), and
-the bank protocol model's coverage of the scrub interval rule, which treats a scrub as a
-free input.
+at SS and FF; the sign-off times TT as well), and the bank protocol model's coverage of
+the scrub interval rule, which treats a scrub as a free input.

@@ -67,6 +67,11 @@ run, with the paths or report lines behind it, is in the file named in the first
    "slice_layout.rst, run I", "ee4ce79 and 77d05ad", "slice", "final, extracted", "+18.0", "0", "+5.0", "", "0", "79,433", ""
    "top_layout.rst, run 47", "ee4ce79 and 77d05ad", "top", "final, extracted", "+17.4", "0", "+7.1", "", "0", "127,352", "20,608"
    "top_layout.rst, run 48", "68e03a6 and 053dde9", "top", "final, extracted", "+18.2", "0", "+6.5", "", "0", "125,792", "20,709"
+   "top_layout.rst, run 49", "5118207, clean clone", "top", "final, extracted", "+1.2", "0", "+7.3", "", "0", "128,081", "20,861"
+   "top_layout.rst, run 50", "5118207 with the trunk rule on M5 to M7", "top", "stage after routing, extracted", "-3.3", "", "+7.1", "", "0", "", ""
+   "slice_layout.rst, run J", "9761faa, dde2130 (release build)", "slice", "final, extracted", "+17.4", "0", "+11.6", "", "0", "81,384", "11,190"
+   "top_layout.rst, run 51", "9761faa, dde2130 (release build)", "top", "final, extracted", "+9.8", "0", "+7.7", "", "0", "126,629", "20,648"
+   "top_layout.rst, run 51", "9761faa (working build folder)", "top", "sign-off of run 51, slack, electrical and corners", "+12.2", "", "+7.3", "", "", "126,629", "20,648"
 
 Slack is the worst setup and hold slack over SS and FF where the stage is extracted. TNS is in ps.
 Cell area is in um2, without fill and taps. A blank field was not measured in that run.

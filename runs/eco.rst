@@ -5,14 +5,22 @@ The ECO stage (``flow/eco.tcl``, ``make LEVEL-eco``) runs on each level's routed
 and hands ``eco.odb`` and ``eco.spef`` to the fill stage. It extracts the routed layout,
 reads the extraction once for SS and once for FF, and lists what is left: setup and hold
 at each corner, data pins over the 90 ps slew limit or over a load limit, and clock pins
-over the 60 ps limit. A layout with none of these is passed on as it is, with the route
-stage's router report, and the stage then takes about 25 seconds at the top.
+over the 60 ps limit. Since commits 650a15d and 9761faa it also counts setup under half
+the level's setup margin (the top's is 10 ps, the slice's 0), hold under half the level's
+hold margin (the slice's is 10 ps, the top's 0), and trunk steps below M5: a shape of a
+trunk net below M5 that does not lie within 1.5 um of one of its pins. After each
+extraction it reads the SDC again, so that the port budgets count from the register
+nearest the extracted mean clock arrival. A layout with none of these is passed on as it
+is, with the route stage's router report, and the stage then takes about 25 seconds at the
+top.
 
 Otherwise the stage works in rounds of at most three. A round mends every clock net with
 a pin over 56 ps, sizes up each dont_touch buffer whose net misses its slew limit (the
 NoC pin buffers, which repair leaves alone) until the net is 4 ps under it, and runs
-``repair_design``, then setup and hold repair with the level's hold margin and delay cells
-where a corner misses. Cells that kept their master and place are locked for
+``repair_design``, then setup repair to the level's setup margin and hold repair to its
+hold margin, each where a corner is under half its margin. A trunk with a step below M5
+loses its wires together with every net that has M4 or M5 wire within 0.3 um across and
+3 um along the step, so that the router can give the trunk its spacing there. Cells that kept their master and place are locked for
 ``detailed_placement``, so that only new and resized cells move, and the wires of every
 net whose pins changed or moved are taken off inside an incremental global route. The
 detailed route takes the route stage's options and hook, and its rounds on nets left in a

@@ -114,3 +114,14 @@ and ``req_data[248]`` and ``req_data[126]``, which the sign-off's port budgets p
 report times the ports from the constraints' input delays as written, the sign-off from
 the mean clock arrival, and both are estimates where they touch the typical-only macro
 views or, at the top, the slice's timing views.
+
+Views of slice run J and top run 51, release 1.0
+------------------------------------------------
+
+``make signoff THREADS=8`` from a clean clone of the release commit built every view of
+both levels at its end (``runs/release.rst``), from the layouts that both whole sign-offs
+had just passed, and its grade reports. The figures of the grade reports, as read again
+with the SDC after the SPEF, are in ``runs/release.rst``: every setup and hold figure is
+positive at SS and FF in both modes at both levels and across them; the top's final
+extraction holds 4 data pins over 90 ps by at most 1.5 ps at SS, which the sign-off's
+electrical check, on its own extraction, passes.

@@ -378,3 +378,48 @@ The project's clock checks on run I (``make clock-tree clock-routing``):
     PASS insertion_clk SS: 262.8 ps at u_input.g_slot[1].stored[34]$_DFF_P_/CLK (at most 650)
     PASS trunk_layers  8282.2 um of trunk wire, 269.3 um below M5, 0.0 um of it beyond 1.5 um of a pin (0 shapes)
     PASS m6_tracks     0 shapes on 736 reserved M6 tracks in 23 bands (23 M6 blockages), 83329 nets and all pins read
+
+Run J: the port reference on the extracted layout
+-------------------------------------------------
+
+Cause. The whole sign-off of run I read hold -5.0 ps at TT (-3.6 ps at FF) from
+``scan_in[8]`` into the first flop of its chain, where the flow read +5.0 ps at FF. The
+port budgets count from one register, the one whose clock arrival lies nearest the mean
+(``at_mean_arrival`` in the SDC), and that register is chosen when the SDC is read. Every
+stage read the SDC before it read its parasitics, so the register was chosen on unloaded
+wires. On run I's final database, read as the final stage does, the chosen register was
+clocked at 137.6 ps at FF; read for the FF corner alone with the SDC after the SPEF, the
+reference register's early arrival was 131.9 ps and the path read -0.7 ps (sign-off's
+reference: 132.1 ps, -3.6 ps with its own extraction).
+
+Fix (650a15d). A stage that brings in new parasitics reads the SDC again after them
+(``read_sdc_on_parasitics`` in ``flow/setup.tcl``): the tree stage after its estimate,
+the route and final stages after their SPEF, read for each corner on its own, the stage
+after routing after each extraction, and the abstract after its SPEF. The stage after
+routing repairs hold under half the level's hold margin (the slice's is 10 ps), not only
+below zero. The same build showed one trunk step below M5 (0.12 um of M4 between two M5
+tracks on ``clknet_leaf_0_clk``, 2.5 um from its driver, beside the M5 wires of two signal
+nets closer than the trunk rule's spacing), which the own check failed at 0.2 um. The
+stage after routing now takes the wires off such a trunk and off the nets beside the
+step, and routes them again (9761faa).
+
+Run J is built by ``make signoff THREADS=8`` from a clean clone of commit dde2130, the
+release build (``runs/release.rst``); the same inputs built in the working build folder
+gave the same final database.
+
+.. csv-table::
+   :header: "Figure", "Run I", "Run J"
+   :widths: 30, 15, 15
+
+   "stage after routing, before", "nothing to repair", "setup +17.5 ps, hold +4.3 ps at FF, 1 trunk step"
+   "stage after routing, rounds", "0", "2: 4,070 cells in the first (hold to the margin), 107 nets at the step in the second"
+   "WNS, hold WNS, final (extracted)", "+18.0, +5.0 ps", "+17.4, +11.6 ps"
+   "router violations, unrouted nets", "0, 0", "0, 0"
+   "clock-pin slew (flow)", "51.2 ps", "50.5 ps"
+   "cells, SLVT", "79,433, 10.9%", "81,384, 7.8%"
+   "trunk wire below M5 beyond pin access", "0.0 um", "0.0 um"
+
+A build of commit 650a15d, without the trunk reroute, read +11.6 ps of setup after its one
+round and passed the sign-off's slack check (``--only placement,structure,parasitics,
+electrical,corners,slack -j 4``): setup +16.4 ps, hold +11.3 ps, with the open row then
+still listed, which the check flagged as nothing failing under it.

@@ -97,3 +97,28 @@ item passing. Three HB4xp67 cells, as at the top, cost setup on the same path (-
 the flow). The change alters the slice's timing views and so the top's layout, whose
 sign-off was already running on run I's views, so it was not made on this layout; with a
 hold margin of 0.2 ps it would also want a margin at TT in the flow's repair.
+
+Slice run J: the release build
+------------------------------
+
+``make signoff THREADS=8`` in a clean clone of commit dde2130 (``runs/release.rst``) built
+slice run J (``runs/slice_layout.rst``) and ran ``signoff run signoff/ocm_slice.toml
+--record -j 8``, which took 24 minutes and ended::
+
+    PASS  slack        36 of 36 items passed, 371 s
+    PASS  lvs          7 of 7 items passed, 436 s
+    PASS  routing      6 of 6 items passed, 853 s
+    PASS  clocks       10 of 10 items passed, 926 s
+    PASS  gatesim      22 of 22 items passed, 1060 s
+    PASS  ir           2 of 2 items passed, 1154 s
+    PASS  drc          3 of 3 items passed, 1454 s
+            note: the deck ran on 84 of the die's 420 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 1458 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ocm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The recorded figures (``runs/signoff.csv``): setup +16.2 ps, hold +11.2 ps, 134.75 mW,
+47,747 synthesized cells, cell area 11,190 um2, die 39,020 um2. The hold of
+``scan_in[8]`` that kept run I open is repaired in the stage after routing, whose port
+reference is now the register nearest the extracted mean clock arrival.

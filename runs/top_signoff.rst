@@ -430,3 +430,37 @@ count no slice current.
 Not run on this layout: the project's IR split check (``make ir-split``), since the top's
 drop figure counts no slice current, and the hand-off views of revision 2 (``make
 handoff``).
+
+Whole sign-off of top run 51, the release build
+-----------------------------------------------
+
+``make signoff THREADS=8`` in a clean clone of commit dde2130 (``runs/release.rst``) ran
+``signoff run signoff/ocm_top.toml --record -j 8`` on top run 51 (``runs/top_layout.rst``)
+after the slice's passing run on slice run J. It took 6,831 seconds and ended::
+
+    PASS  bench        16 of 16 items passed, 276 s
+    PASS  equiv        6 of 6 items passed, 338 s
+    PASS  electrical   13 of 13 items passed, 1092 s
+    PASS  slack        36 of 36 items passed, 1105 s
+    PASS  lvs          7 of 7 items passed, 1629 s
+    PASS  gatesim      24 of 24 items passed, 2174 s
+    PASS  ir           2 of 2 items passed, 2447 s
+            note: static, with ideal supplies: VDD at the 312 points of power.sources; VSS at the 336 points of power.sources
+    PASS  routing      6 of 6 items passed, 2831 s
+    PASS  mutants      2 of 2 items passed, 4410 s
+    PASS  drc          3 of 3 items passed, 6341 s
+            note: the deck ran on 463 of the die's 2312 windows; --seed draws others
+    PASS  clocks       16 of 16 items passed, 6828 s
+    PASS  sdc          23 of 23 items passed, 6831 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS ocm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The recorded figures (``runs/signoff.csv``): setup +12.2 ps at SS, hold +7.3 ps at FF, in
+both modes; 633.9 mW, of which 552.8 mW in the macros, the four slices at their own run's
+134.75 mW included; 2,608 accesses per 1,000 cycles, idle read latency 11 cycles, one port
+streaming 1,000; die 223,655 um2, cell area 20,648 um2. The drop is 1.23% on VDD (at
+``u_fcu.u_log_high.u_macro``) and 1.90% on VSS (at a clock buffer of the column's south
+end) with the slices' current, against 2.4% for the top. Clock skew 47.7 ps, port skew
+14.2 ps, latency 523 ps at SS. The feed points in ``[power]`` are those that
+``scripts/bump_sources.py`` wrote for run 48's DEF, whose supply grid run 51 shares.
