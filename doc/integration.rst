@@ -73,8 +73,9 @@ synchronizers.
 The root of the ``clk`` tree is the pin at the centre of the south edge, and
 the trunk runs up the column on M5 and above. The insertion delay from the
 ``clk`` pin to any flop is at most 650 ps, and the Liberty view of each corner
-gives the value of the built tree. The tree of the present layout reaches
-503.1 ps at SS (top run 35). ``pclk`` enters on the east edge beside the APB
+gives the value of the built tree. The tree of release 1.0 reaches 564.0 ps
+at SS at its latest flop (own check on top run 51), and the sign-off's mean
+clock arrival there is 522.8 ps. ``pclk`` enters on the east edge beside the APB
 bridge.
 
 .. csv-table::
@@ -117,7 +118,7 @@ The mid-lines lie 70.704 um and 261.168 um above the south edge of the die. The 
 M6 obstruction over the bands, across the whole width of the die, and the GDS
 has no M6 shape in them. The project's clock routing check finds no wire or
 via on the reserved tracks of each routed level (none on 1,472 tracks of top
-run 35, none on 736 of slice run G).
+run 51, none on 736 of slice run J, release 1.0).
 
 Power
 -----
@@ -128,18 +129,18 @@ most 3% per rail is computed from that grid. The limit is split between the
 levels, because their drops add: 0.6% in a slice and 2.4% at the top. A
 coarser feed would need a new analysis. The SRAM macros are counted at 5 mW
 per 256x128, 2 mW per 256x32 and 3 mW per 256x64, 198 mW for the 50 macros
-(estimates from the typical-only macro views). The power of the logic will
-come from the activity of the sustained workload run.
+(estimates from the typical-only macro views). The sign-off takes the power of
+the logic from the activity of the sustained workload run: 134.75 mW a slice
+and 633.9 mW for the block, the four slices included (release 1.0).
 
 .. csv-table::
    :header: "Level", "Share", "Static IR drop", "Run"
    :widths: 15, 15, 35, 35
 
-   "``ocm_slice``", "0.6%", "0.588%", "slice sign-off"
-   "``ocm_top``", "2.4%", "1.468% ``VDD``, 1.675% ``VSS``", "whole sign-off of top run 35"
+   "``ocm_slice``", "0.6%", "0.428% ``VDD``, 0.382% ``VSS``", "whole sign-off of slice run J, release 1.0"
+   "``ocm_top``", "2.4%", "1.228% ``VDD``, 1.901% ``VSS``, with the slices' current", "whole sign-off of top run 51, release 1.0"
 
-Top run 35 has the floorplan before the cross-shaped spine, so its figure
-will be measured again on the new floorplan.
+The sum of the worst shares is 2.329% (the project's IR split check).
 
 Scan
 ----
