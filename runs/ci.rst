@@ -157,3 +157,23 @@ the recorded ones (``cmp``). The rehearsal was stopped in the top's flow, so tha
 sign-off's DRC had the cores, and the flow gate and the rest of ``make ci`` did not run in
 it. The top of that commit is run 48's inputs, which the fresh build of run 48 made with
 the same command.
+
+Rehearsal of release 1.0's records commit
+-----------------------------------------
+
+``.ci/run`` on a fresh clone of commit f21eb56, with an empty build folder and a HOME of
+its own, ran from 21:47:23 to 22:21:41 (34 minutes 17 seconds) and passed. Its flow gate
+repeated the release run's figures (``runs/release.rst``), as the pinned thread count
+intends::
+
+    PASS ocm_slice.flow_setup stage final, wns 17.4 ps
+    PASS ocm_slice.flow_hold stage final, hold wns 11.6 ps
+    PASS ocm_slice.flow_drc 0 router violations
+    PASS ocm_top.flow_setup stage eco, wns 9.8 ps
+    PASS ocm_top.flow_hold stage eco, hold wns 7.7 ps
+    PASS ocm_top.flow_drc 0 router violations
+    PASS ocm_top.flow_unrouted 0 unrouted nets
+    PASS lec-layout on ocm_slice ocm_top
+
+The top's mutants took 678 s and its early sign-off 309 s. The three ``FAIL ir_split``
+lines in its log are the planted faults' own output, each caught.
