@@ -88,7 +88,8 @@ and mutant scores, the constraints by mode, the grade script, synthesis and equi
 both levels, the cross-shaped top floorplan (outline, die goal, pins, M6 bands across the
 die width, port-stage rows) with its own checks and planted faults, the clock trunks of
 both levels on M5 and above, the stage after routing with its setup and hold margins and
-trunk reroute, both levels routed to GDS with no router violation and no slew miss, the
+trunk reroute, both levels routed to GDS with no router violation and no slew miss in the
+sign-off, the
 hand-off views and grade reports, scan shift through every chain, four-state reset, flat
 timing across the levels at SS and FF in both modes, the clock-pin slew, skew and
 insertion checks, and the whole sign-off of both levels from one `make signoff`.
@@ -98,8 +99,11 @@ limit: the SRAM macros have typical-only timing views, so paths through them and
 power are estimates (the sign-off's notes); the flow's own repair does not time TT, which
 the sign-off does; the stage after routing left two clock-gate nets of the top at 58.1
 and 56.8 ps of slew, under the 60 ps limit and over its 56 ps aim; the sign-off's DRC ran
-its deck on the windows that it draws (84 of the slice's 420, 463 of the top's 2,312).
-Weaknesses without a fix are in `doc/design_review.rst`.
+its deck on the windows that it draws (84 of the slice's 420, 463 of the top's 2,312);
+the flow's final extraction of the top holds 4 data pins at most 1.5 ps over 90 ps, which
+the sign-off's electrical check passes on its own extraction. Weaknesses without a fix are
+in `doc/design_review.rst`. A clean-clone CI rehearsal of the records commit f21eb56
+passed in 34 minutes (`runs/ci.rst`).
 
 ## Building and testing
 
