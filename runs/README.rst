@@ -72,6 +72,8 @@ run, with the paths or report lines behind it, is in the file named in the first
    "slice_layout.rst, run J", "9761faa, dde2130 (release build)", "slice", "final, extracted", "+17.4", "0", "+11.6", "", "0", "81,384", "11,190"
    "top_layout.rst, run 51", "9761faa, dde2130 (release build)", "top", "final, extracted", "+9.8", "0", "+7.7", "", "0", "126,629", "20,648"
    "top_layout.rst, run 51", "9761faa (working build folder)", "top", "sign-off of run 51, slack, electrical and corners", "+12.2", "", "+7.3", "", "", "126,629", "20,648"
+   "release.rst, repeat", "8d1145e, clean clone, replacement machine", "slice", "make signoff, SIGNOFF PASS", "+16.2", "0", "+11.2", "", "0", "81,384", "11,190"
+   "release.rst, repeat", "8d1145e, clean clone, replacement machine", "top", "make signoff, SIGNOFF PASS", "+12.2", "0", "+7.3", "", "0", "126,629", "20,648"
 
 Slack is the worst setup and hold slack over SS and FF where the stage is extracted. TNS is in ps.
 Cell area is in um2, without fill and taps. A blank field was not measured in that run.

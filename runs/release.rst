@@ -101,3 +101,48 @@ levels row, which the sign-off fails when nothing fails under them, and its top 
 had only +1.5 ps of routed setup. The pending rows went in 2d4a0ec, the setup margin of
 the stage after routing and the trunk reroute in 9761faa, and the top's trunk row in
 dde2130, before this run.
+
+Repeat on a replacement machine
+-------------------------------
+
+The machine that built release 1.0 was replaced by another of the same kind (15 cores,
+47 GB, the same tool versions as ``tools/README.rst`` gives). Its build folders did not
+carry over. A fresh clone of commit 8d1145e (release 1.0 with the records, documents and
+the timing report fix that followed it), with an empty build folder, ran::
+
+    make signoff THREADS=8
+
+from 22:47:43 to 01:05:49 (138 minutes, exit status 0).
+
+.. csv-table::
+   :header: "Step", "Finished", "Result"
+   :widths: 30, 10, 60
+
+   "synthesis of the slice", "22:47:49", "47,747 cells (the sign-off's count, as above)"
+   "slice layout to GDS and views", "22:51:09", "final WNS +17.4 ps, hold +11.6 ps, 81,384 cells, 0 router violations"
+   "synthesis of the top", "22:51:25", "77,269 cells"
+   "top layout to GDS", "22:59:42", "final WNS +9.8 ps, hold +7.7 ps, 126,629 cells, 0 router violations"
+   "whole sign-off of the slice", "23:19:05", "SIGNOFF PASS, 28 checks"
+   "whole sign-off of the top", "00:55:38", "SIGNOFF PASS, 29 checks, levels included"
+   "own checks, planted faults, hand-off views, grade reports", "01:05:49", "every check passes, every planted fault caught"
+
+Every one of the 32 figures in ``runs/signoff.csv`` came out equal in the two sign-off
+reports of this run (slice setup +16.2 ps, hold +11.2 ps, 134.75 mW, drop 0.43%; top
+setup +12.2 ps, hold +7.3 ps, 633.9 mW, drop 1.90%), and so did every own check's line
+quoted above, compared line for line with this run's log (trunk layers, M6 tracks, clock slew 50.5 and 58.1 ps, skew 33.7 and 67.3
+ps, insertion 564.0 ps, flat timing +9.8 and +7.7 ps, IR split 2.329%, port stage
+61.68%, SLVT 7.83% and 15.34%). The grade reports read as in the table above, the top's
+4 data pins over 90 ps at SS included. The layouts are therefore slice run J and top
+run 51 again. The release run's files were not at hand to compare byte for byte; so that
+a later repeat can, the final files of this run had these MD5 sums:
+
+.. csv-table::
+   :header: "File", "MD5"
+   :widths: 40, 40
+
+   "build/ocm_slice/layout/final.def", "d5e84fbfcae791b13f263b100edf75b0"
+   "build/ocm_slice/layout/final.gds", "0a559ac6a4aa656ddd782036adf60e8a"
+   "build/ocm_slice/layout/final.v", "35d7736cdcc52402c9d3afe864465955"
+   "build/ocm_top/layout/final.def", "59fa0cc79251d43a841660c8f53ef44c"
+   "build/ocm_top/layout/final.gds", "f7f34e6f31121ad80566be7ed0e6f5f0"
+   "build/ocm_top/layout/final.v", "266ba1470a20f0e2b30d04d58e8c89b7"

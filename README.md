@@ -44,6 +44,12 @@ documents of that run and one fix to the reader of the project's own timing repo
 SDC read again after the SPEF), whose reports were run again on the same layouts
 (`runs/release.rst`).
 
+On a replacement machine of the same kind, a fresh clone of commit 8d1145e ran `make signoff
+THREADS=8` again in 138 minutes, exit status 0: SIGNOFF PASS at both levels, and every
+figure of `runs/signoff.csv` and every own check's line quoted in the release record came
+out equal to the release run's, so the layouts are slice run J and top run 51 again
+(`runs/release.rst`, section Repeat on a replacement machine).
+
 Figures come from that run unless the last column names another; they are recorded in
 `runs/` and in `runs/signoff.csv`.
 
