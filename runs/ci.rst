@@ -177,3 +177,25 @@ intends::
 
 The top's mutants took 678 s and its early sign-off 309 s. The three ``FAIL ir_split``
 lines in its log are the planted faults' own output, each caught.
+
+Rehearsal on a replacement machine
+----------------------------------
+
+On the machine that replaced the release machine, ``.ci/run`` on a fresh clone of commit
+8d1145e, with an empty build folder and an empty HOME, ran from 01:07:48 to 01:40:30 (32
+minutes 42 seconds) and passed, exit status 0. It installed python3-docutils, which the
+new machine lacked. Its flow gate gave the same figures as the release run::
+
+    PASS ocm_slice.flow_setup stage final, wns 17.4 ps
+    PASS ocm_slice.flow_hold stage final, hold wns 11.6 ps
+    PASS ocm_slice.flow_drc 0 router violations
+    PASS ocm_slice.flow_unrouted 0 unrouted nets
+    PASS ocm_top.flow_setup stage eco, wns 9.8 ps
+    PASS ocm_top.flow_hold stage eco, hold wns 7.7 ps
+    PASS ocm_top.flow_drc 0 router violations
+    PASS ocm_top.flow_unrouted 0 unrouted nets
+    PASS check-faults: every planted fault was caught
+    PASS lec-layout on ocm_slice ocm_top
+
+The top's mutants took 678 s, as before. The ``FAIL`` lines in its log are the planted
+faults' own output, each caught.

@@ -109,7 +109,8 @@ its deck on the windows that it draws (84 of the slice's 420, 463 of the top's 2
 the flow's final extraction of the top holds 4 data pins at most 1.5 ps over 90 ps, which
 the sign-off's electrical check passes on its own extraction. Weaknesses without a fix are
 in `doc/design_review.rst`. A clean-clone CI rehearsal of the records commit f21eb56
-passed in 34 minutes (`runs/ci.rst`).
+passed in 34 minutes, and one of commit 8d1145e on the replacement machine in 33 minutes,
+with the same flow figures (`runs/ci.rst`).
 
 ## Building and testing
 
