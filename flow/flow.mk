@@ -25,7 +25,8 @@ SLICE_VIEWS := $(addprefix $(BLOCK_VIEWS)/,ocm_slice.lef ocm_slice_ss.lib ocm_sl
 VIEW_STAGE ?= final
 IMAGE_STAGE ?= place
 
-COMMON_SCRIPTS := $(FLOW)/setup.tcl tools/tools.mk
+# the grade is sourced by the constraints, so its content is an input of every stage
+COMMON_SCRIPTS := $(FLOW)/setup.tcl $(FLOW)/grade.tcl tools/tools.mk
 FLOORPLAN_SCRIPTS := $(FLOW)/tracks.tcl $(FLOW)/m6_bands.tcl $(FLOW)/scan_swap.tcl
 PLACE_SCRIPTS := $(FLOW)/clock_gate_split.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/reports.tcl
 

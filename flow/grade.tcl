@@ -1,7 +1,9 @@
-# on-chip variation, with the aging share on data paths
+# On-chip variation (5%) with the 4% aging of the mission profile on top of it: every late
+# cell and net delay, clock and data alike, takes 1.05 x 1.04 = 1.092. In a setup check that
+# covers the launch clock beyond the common point and the data path. The timer also applies a
+# late clock derate to the capture clock of a hold check, which only tightens hold.
 set_timing_derate -early 0.95
-set_timing_derate -late 1.05 -clock
-set_timing_derate -late 1.092 -data
+set_timing_derate -late 1.092
 
 # A derate on a library cell replaces the design's, so the macros get their typical-only
 # 10% and the 4% aging together (1.10 x 1.04 late) and 10% early.
