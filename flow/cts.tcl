@@ -133,6 +133,11 @@ if {[llength $macro_clock_pins]} {
   global_connect
 }
 
+# a port stage's branch clocked after the mean arrival, where a level asks
+if {[info exists port_clock_cells]} {
+  source $::env(FLOW_DIR)/port_clock.tcl
+}
+
 # scan chains taken leaf by leaf, where a level asks for it
 if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
   source $::env(FLOW_DIR)/scan_leaf_order.tcl

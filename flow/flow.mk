@@ -70,7 +70,7 @@ $$($(1)_dir)/place.odb: $$($(1)_dir)/place.sums
 	$$(call run_stage,$(1),$(FLOW)/place.tcl,place)
 
 $$($(1)_dir)/cts.sums: $$($(1)_dir)/place.odb $(SDC_$(1)) $(FLOW)/cts.tcl $(FLOW)/$(1)/settings.tcl \
-    $(FLOW)/scan_leaf_order.tcl $(FLOW)/scan_port_delay.tcl $(FLOW)/clock_gate_split.tcl $(FLOW)/clock_cell_rows.tcl \
+    $(FLOW)/scan_leaf_order.tcl $(FLOW)/scan_port_delay.tcl $(FLOW)/port_clock.tcl $(FLOW)/clock_gate_split.tcl $(FLOW)/clock_cell_rows.tcl \
     $(FLOW)/reports.tcl $(COMMON_SCRIPTS) $(CTS_HOOK) FORCE
 	$$(stamp)
 $$($(1)_dir)/cts.odb: $$($(1)_dir)/cts.sums

@@ -94,6 +94,24 @@ set clock_gate_span 100
 set clock_rule_layers M5
 set clock_cells_off_bands 1
 
+# The response port stage (output registers, their skid, the selects that
+# nocN_rsp_ready steers and the order queues) is clocked 24 ps after the mean
+# arrival that the port budgets count from (flow/port_clock.tcl). An input
+# port path counts its launch from the reference register's late arrival and
+# its capture at the port register's early one, with no common path removed,
+# so under the grade it loses about 100 ps to the tree at SS where the
+# registers are clocked at the mean. On the release 1.0 layout under the
+# corrected grade the response port stage's paths read, at SS: from
+# nocN_rsp_ready -11.4 ps, from other registers +40.8 ps, to the NoC outputs
+# +42.2 ps, to other registers +38.6 ps. Setup gains 0.95 and loses 1.092 of
+# each picosecond, so 24 ps leaves about +11 ps on both sides. The request
+# port stage stays at the mean: its held words reach the crossbar's skid at
+# +9.8 ps.
+set port_clock_name clk
+set port_clock_cells {u_response.g_port*}
+set port_clock_offset 24
+set port_clock_delay_cell BUFx4_ASAP7_75t_L
+
 # Sign-off's extraction read the top's setup 2.1 ps under the flow's (run 48);
 # the stage after routing repairs setup under 5 ps, to 10 ps
 set setup_margin 10
