@@ -28,8 +28,15 @@ set port_stage_fill 0.3
 
 # placement
 # the placer spreads cells where its own routing estimate crowds; without it
-# the column's south end overflowed twice as much (top runs 38 and 39)
-set place_density 0.68
+# the column's south end overflowed twice as much (top runs 38 and 39).
+# Cells are spread to 60% at most, where 68% left the arm's ends beside the
+# column without room for the hold cells that the grade's late clock derate
+# asks for: hold repair after the tree put in 6,508 cells against 3,919 in
+# release 1.0, global routing then found 23,812 tracks over its adjusted
+# capacity there, and the route left 39 violations and -111.1 ps (top run
+# 52). At 60%: 4,397 hold cells, 17,268 tracks, 0 violations and +13.5 ps
+# after routing (top run 54).
+set place_density 0.60
 set place_routability 1
 set port_buffer BUFx2_ASAP7_75t_L
 set signal_layers M2-M7
