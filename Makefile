@@ -62,10 +62,11 @@ $(HANDOFF)/grade.tcl: flow/grade.tcl
 	@mkdir -p $(@D)
 	cp $< $@
 
-# the layout picture in the README, scaled down from the layout tool's image
-pictures: $(BUILD)/ocm_top/layout/place.png
+# the layout picture in the README, the routed top, scaled down from the
+# layout tool's image of the final database
+pictures: $(BUILD)/ocm_top/layout/final.png
 	mkdir -p doc/images
-	convert $< -resize 800x doc/images/ocm_top.png
+	convert $< -resize 800x doc/images/ocm_top_routed.png
 
 clean:
 	rm -rf $(BUILD)/*

@@ -478,9 +478,63 @@ to about 320 um along the arm, the insertion delay is about 440 to 480 ps
 120 ps across levels. Clock transitions are limited to 60 ps at every pin of
 the tree, at every corner and mode.
 
-The port registers beside the NoC pins are clocked near the mean arrival that
-the port budgets count from, like the rest of the tree, so their input hold is
-met with delay cells and not with clock skew.
+The port budgets count from the mean clock arrival, through the register
+nearest it. An input port path takes its launch at that register's late
+arrival and its capture at the port register's early one, and the timer
+removes no common path between the two, so under the grade (1.092 late, 0.95
+early) an input path loses about a seventh of the clock latency to the tree,
+about 70 ps at SS, even with the port register at the mean. An output path
+loses less, because the common path of the launching register and the
+reference is removed. Where each port stage's branch arrives is therefore set
+from its own paths' setup and hold together:
+
+- The request port stage (the input registers, the skid, the held head and
+  ``req_ready``) arrives at the mean, as the rest of the tree. Its inputs end
+  in registers with about three delay cells each for hold at FF, and its
+  held words climb the column into the crossbar's skid with the least setup
+  slack of the stage (+9.8 ps on the release 1.0 layout under this grade), so a
+  later branch would take from that path what it gave the inputs.
+- The response port stage (``u_response.g_port*``: the output registers and
+  their skid, the selects that ``nocN_rsp_ready`` steers and the order
+  queues) arrives 24 ps after the mean at SS, without derate. Setup gains
+  0.95 ps of each picosecond on the paths into it and loses 1.092 ps on the
+  paths out of it. On the release 1.0 layout under this grade they read -11.4
+  ps from ``nocN_rsp_ready`` and +40.8 ps from other registers, and +42.2 ps
+  to the NoC outputs and +38.6 ps to other registers, so 24 ps leaves about
+  +11 ps on each side. Hold at FF loses on its inputs, which delay cells on
+  the short paths repair, and gains on its outputs, whose hold cells come
+  off.
+
+The stage after the tree (``flow/port_clock.tcl``) puts a buffer in front of
+each leaf driver whose registers all belong to the response port stage, until
+the leaf's mean arrival is within half a buffer of the aim. A leaf shared with
+other registers keeps its arrival.
+
+Grade
+-----
+
+The grade (``flow/grade.tcl``), which each mode's constraints read, only
+tightens the kit:
+
+- On-chip variation of 5% with the 4% aging of the 15-year mission profile
+  on top of it: every late cell and net delay, of clock and data paths alike,
+  counts 1.05 x 1.04 = 1.092, and every early one 0.95. In a setup check the
+  late derate covers the launch clock beyond the common point and the data
+  path, and the capture clock takes the early one.
+- The timer applies the late clock derate also to the capture clock of a
+  hold check. This only tightens hold, and it is kept, so that no delay of a
+  setup check is without aging; hold closes at SS, TT and FF under it.
+  Release 1.0 derated the late clock by 1.05 alone, so its launch clocks
+  carried no aging (design review row L12).
+- The SRAM macros' own cells take 1.144 late and 0.90 early, since a cell
+  derate replaces the global one (see Budgets).
+- Transitions at most 90 ps on data and 60 ps at every clock pin; clock
+  trunks on M5 and above with twice the width and spacing.
+
+The late clock derate on hold costs delay cells: at the top, hold repair
+after the tree puts in about 4,400 of them where release 1.0 took 3,919, many
+at the arm's ends beside the column, whose placement density is therefore
+held to 60%.
 
 Budgets
 -------
@@ -500,7 +554,7 @@ Budgets
    "APB", "2.2 ns input and output delay", "5,000 - 2,200 - 25 = 2,775 ps remain inside"
    "``fault``", "350 ps output delay", "339 ps from the fault register in the FCU, in the column's north half, along the arm to the east edge"
    "slice ports", "400 ps input and output delay in ``func``, 5.6 ns in ``shift``", "Every slice port is registered on both sides, so the top's side, the wire along the arm, gets the larger share: 714 - 400 - 25 = 289 ps remain inside the slice, and 400 ps for up to about 320 um from the junction to the far end of a slice's port edge."
-   "size", "slice 47,892 cells, top's own 70,295 cells", "synthesis at commit c203079, against estimates of 65,000 and 36,000 instances. The sign-off limits allow 130,000 and 72,000, so the top's own logic is near its limit once the layout adds buffers and taps."
+   "size", "synthesized: slice 47,747 cells, top's own 77,269; placed and routed: 81,384 and 126,629 (release 1.0, slice run J and top run 51)", "Against estimates of 65,000 and 36,000 instances. The four slices and the top hold about 452,000 placed instances (4 x 81,384 + 126,629) against the 296,000 estimated, taps, fillers and decaps left out. By the layout's own count of top run 51, the top's 126,629 are 79,065 cells of logic from synthesis (the 288-bit crossbar, response buffers and checkers, resized and restructured), 38,276 repair buffers (24,043 of them repeaters in the arm, 10,147 in the column and 4,086 in the port-stage rows), 4,908 hold cells (3,329 of them in the port-stage rows), 2,508 buffers at the NoC pins, 1,698 cells of the clock tree and 174 delay cells at the scan inputs. The sign-off's size check, by its own count, passes at both levels against its ceilings of 130,000 and 72,000."
    "synthesis target", "90% of the period", "The spare time goes back into smaller cells. Synthesis at commit c203079 meets 714 ps with 87 ps to spare in the slice and 94 ps at the top, by its own estimate of the layout."
    "Vt", "SLVT at most 32% of instances", "LVT is the base, SLVT only from timing repair"
    "IR drop", "0.6% slice, 2.4% top", "see Power"

@@ -23,7 +23,7 @@ BLOCK_VIEWS := $(BUILD)/ocm_slice/layout/abstract
 BLOCKS_ocm_top := ocm_slice
 SLICE_VIEWS := $(addprefix $(BLOCK_VIEWS)/,ocm_slice.lef ocm_slice_ss.lib ocm_slice_ff.lib ocm_slice_tt.lib)
 VIEW_STAGE ?= final
-IMAGE_STAGE ?= place
+IMAGE_STAGE ?= final
 
 # the grade is sourced by the constraints, so its content is an input of every stage
 COMMON_SCRIPTS := $(FLOW)/setup.tcl $(FLOW)/grade.tcl tools/tools.mk

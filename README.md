@@ -11,19 +11,14 @@ line. It is built on ASAP7 for 1.4 GHz at SS, 0.63 V, 100 C under an aging grade
 hardened slice (`ocm_slice`, placed four times, two of them mirrored) and the top
 (`ocm_top`).
 
-![Top level after placement](doc/images/ocm_top.png)
+![Top level routed](doc/images/ocm_top_routed.png)
 
-The picture is the top after placement, made by `make pictures` from the layout database.
-
-![Top level routed, run 51](doc/images/ocm_top_routed.png)
-
-The second picture is top run 51, the layout of release 1.0, after the stage after routing,
-with M5 to M7 shown and the supply straps hidden: the column between the west and east
-slices, with the NoC pins along its south edge, the port stages above them and the FCU's
-log macros in its north half, and the arm between the slice rows that carries the slices'
-words. No top-level signal wire runs over a slice. It was drawn by `flow/image.tcl` in
-OpenROAD from run 51's final DEF (the rule `draw` in `flow/flow.mk`, with the stage set to
-final) and scaled to 800 pixels with ImageMagick's `convert`, as `make pictures` does.
+The picture is the routed top, drawn by `flow/image.tcl` in OpenROAD from the final DEF with
+M5 to M7 shown and the supply straps hidden, and scaled to 800 pixels with ImageMagick's
+`convert` (`make pictures`): the column between the west and east slices, with the NoC pins
+along its south edge, the port stages above them and the FCU's log macros in its north half,
+and the arm between the slice rows that carries the slices' words. No top-level signal wire
+runs over a slice.
 
 ## Status
 
