@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is a run that reached a stage and decided something. Slack is at SS with the
-grade (5% OCV, 4% aging on late data, 714 ps, 25 ps setup uncertainty) unless the row says
-otherwise. Layout figures before extraction are the layout tool's estimate. A record of each
+grade (5% OCV with 4% aging, 714 ps, 25 ps setup uncertainty) unless the row says
+otherwise. Up to release 1.0 the grade put the aging on late data delays alone (late clock
+1.05); from slice run K and top run 52 it puts it on every late delay, clock included
+(1.092, design review row L12). Layout figures before extraction are the layout tool's estimate. A record of each
 run, with the paths or report lines behind it, is in the file named in the first column.
 
 .. csv-table::
@@ -74,6 +76,11 @@ run, with the paths or report lines behind it, is in the file named in the first
    "top_layout.rst, run 51", "9761faa (working build folder)", "top", "sign-off of run 51, slack, electrical and corners", "+12.2", "", "+7.3", "", "", "126,629", "20,648"
    "release.rst, repeat", "8d1145e, clean clone, replacement machine", "slice", "make signoff, SIGNOFF PASS", "+16.2", "0", "+11.2", "", "0", "81,384", "11,190"
    "release.rst, repeat", "8d1145e, clean clone, replacement machine", "top", "make signoff, SIGNOFF PASS", "+12.2", "0", "+7.3", "", "0", "126,629", "20,648"
+   "slice_layout.rst, run K", "b0443fe (working build folder)", "slice", "final, extracted, corrected grade", "+6.0", "0", "+11.1", "", "0", "84,138", "11,374"
+   "top_layout.rst, run 51 under the corrected grade", "release 1.0 layout", "top", "final database read again", "-11.4", "-117", "+1.4", "", "", "126,629", "20,648"
+   "top_layout.rst, run 52", "8ec79ac (working build folder)", "top", "route, extracted", "-111.1", "-8,483", "-5.5", "23,812 tracks", "39", "131,846", "21,045"
+   "top_layout.rst, run 53", "8ec79ac without the port-stage branch", "top", "global route", "", "", "", "23,425 tracks", "", "", ""
+   "top_layout.rst, run 54", "fc31456 (working build folder)", "top", "final, extracted", "+11.3", "0", "+6.8", "17,268 tracks at global route", "0", "127,454", "20,852"
 
 Slack is the worst setup and hold slack over SS and FF where the stage is extracted. TNS is in ps.
 Cell area is in um2, without fill and taps. A blank field was not measured in that run.

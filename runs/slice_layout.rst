@@ -423,3 +423,50 @@ A build of commit 650a15d, without the trunk reroute, read +11.6 ps of setup aft
 round and passed the sign-off's slack check (``--only placement,structure,parasitics,
 electrical,corners,slack -j 4``): setup +16.4 ps, hold +11.3 ps, with the open row then
 still listed, which the check flagged as nothing failing under it.
+
+Run K: the corrected grade
+--------------------------
+
+Release 1.0's grade derated late clock delays by 1.05 alone, so the launch clock carried
+no aging (design review row L12). On run J's final database and extraction, with that one
+line corrected (``-late 1.092`` on clock and data), the slice read setup +6.3 ps at SS and
+hold +7.3 ps at FF. Since commit b0443fe the grade derates every late delay by 1.092 and is
+an input of every stage, so run K is the whole slice flow again under it, from synthesis
+(47,759 cells) to the views, in the working build folder. The RTL and the slice's
+settings are those of run J.
+
+.. csv-table::
+   :header: "Stage", "WNS (ps)", "Hold WNS (ps)", "Cells", "SLVT", "Clock-pin slew (ps)"
+   :widths: 20, 12, 12, 12, 10, 14
+
+   "place", "+44.5 (ideal clocks)", "", "68,256", "7.2%", ""
+   "clock tree (estimate)", "-0.6", "+10.0", "80,934", "5.6%", "50.7"
+   "route (extracted)", "+6.1", "+4.9", "82,228", "8.1%", "53.5"
+   "stage after routing, final", "+6.0", "+11.1", "84,138", "7.9%", "53.5"
+
+Hold repair after the tree put in 12,125 cells. The stage after routing took hold at FF
+from +4.9 to +11.1 ps in one round (4,005 cells new, removed or changed) and found no
+setup to repair; 0 router violations and 0 unrouted nets after it.
+
+The worst setup path is ``req_valid`` into the input clock gate
+``u_input.u_in_gate.u_icg``, +6.0 ps: the input delay counts from the reference's late
+arrival (288.1 ps) and the gate, at the root of the input stage's tree, is clocked at
+114.5 ps (early), with a setup time of 62.3 ps. It is the path that the grade's table in
+``runs/release.rst`` names for run J. The input reaches the gate through its port buffer
+and one SLVT buffer, so the layout has nothing left to take out of it; a register in front
+of the gate's enable would be an RTL change, and the RTL stays frozen while the slack is
+positive. The next paths are a scan output (+7.8 ps) and the SRAM inputs (+16.9 ps).
+
+The project's own checks on run K (``make clock-routing clock-slew clock-tree`` in the
+working build folder):
+
+::
+
+    PASS trunk_layers  8567.7 um of trunk wire, 272.7 um below M5, 0.0 um of it beyond 1.5 um of a pin (0 shapes)
+    PASS m6_tracks     0 shapes on 736 reserved M6 tracks in 23 bands (23 M6 blockages), 88034 nets and all pins read
+    PASS clock_slew    SS func: worst 53.5 ps at clkbuf_0__11044_/A (buffer) (at most 60), 0 pins over, 0 untimed
+    PASS skew_clk      SS: 33.0 ps over 12579 sinks, 247.0 at g_bank[1].u_bank.read_q[155]$_DFFE_PP_/CLK to 280.0 at u_output_queue.g_entry[11].stored[274]$_DFF_P_/CLK (at most 60)
+    PASS insertion_clk SS: 280.0 ps at u_output_queue.g_entry[11].stored[274]$_DFF_P_/CLK (at most 650)
+
+Its views (Liberty at SS, TT and FF, each written in a run of its own, LEF and SPEF) are
+the ones that the top's runs 52 to 54 read.
