@@ -199,3 +199,25 @@ new machine lacked. Its flow gate gave the same figures as the release run::
 
 The top's mutants took 678 s, as before. The ``FAIL`` lines in its log are the planted
 faults' own output, each caught.
+
+Rehearsal of the corrected grade
+--------------------------------
+
+``.ci/run`` on a fresh clone of commit 9c3a33c (the corrected grade, the response port
+stage's branch and the top's placement density of release 1.1, with the records of slice
+run K and top runs 52 to 54), with an empty HOME, ran from 05:49:49 to 06:22:06 (32
+minutes) and passed, exit status 0. It ran beside the release build of commit 294418e on
+the same machine. Its flow gate gave the figures of slice run K and top run 54::
+
+    PASS ocm_slice.flow_setup stage final, wns 6.0 ps
+    PASS ocm_slice.flow_hold stage final, hold wns 11.1 ps
+    PASS ocm_slice.flow_drc 0 router violations
+    PASS ocm_slice.flow_unrouted 0 unrouted nets
+    PASS ocm_top.flow_setup stage eco, wns 11.3 ps
+    PASS ocm_top.flow_hold stage eco, hold wns 6.8 ps
+    PASS ocm_top.flow_drc 0 router violations
+    PASS ocm_top.flow_unrouted 0 unrouted nets
+    PASS check-faults: every planted fault was caught
+    PASS lec-layout on ocm_slice ocm_top
+
+The slice's mutants took 150 s and the top's 648 s.
