@@ -490,10 +490,13 @@ from its own paths' setup and hold together:
 
 - The request port stage (the input registers, the skid, the held head and
   ``req_ready``) arrives at the mean, as the rest of the tree. Its inputs end
-  in registers with about three delay cells each for hold at FF, and its
-  held words climb the column into the crossbar's skid with the least setup
-  slack of the stage (+9.8 ps on the release 1.0 layout under this grade), so a
-  later branch would take from that path what it gave the inputs.
+  in registers behind a port buffer and about three delay cells each, which
+  hold at FF asks for, so setup at SS and hold at FF lie on the same short
+  paths: on the release 1.0 layout under this grade they read -3.2 ps and
+  +2.3 ps. A later branch moves that window by what it gives setup and does
+  not widen it; the delay cells set where the window lies. Its other paths
+  have room at SS: +110.5 ps in from other registers, +117.2 ps out to
+  other registers and +167.4 ps to ``req_ready``.
 - The response port stage (``u_response.g_port*``: the output registers and
   their skid, the selects that ``nocN_rsp_ready`` steers and the order
   queues) arrives 24 ps after the mean at SS, without derate. Setup gains
@@ -508,7 +511,13 @@ from its own paths' setup and hold together:
 The stage after the tree (``flow/port_clock.tcl``) puts a buffer in front of
 each leaf driver whose registers all belong to the response port stage, until
 the leaf's mean arrival is within half a buffer of the aim. A leaf shared with
-other registers keeps its arrival.
+other registers keeps its arrival. In release 1.1 (top run 54) the tree's mean
+arrival is 487.0 ps, and 87 buffers bring the branch's 2,383 registers on
+their own leaves to a mean of 510.0 ps against an aim of 511.0 ps; 35 shared
+leaves keep theirs. On its final extraction the response port stage reads
++20.2 ps from ``nocN_rsp_ready``, +35.5 ps to the NoC outputs and +45.1 ps to
+other registers at SS, and the request port stage +11.5 ps of setup at SS and
++14.7 ps of hold at FF from its inputs (``runs/top_layout.rst``).
 
 Grade
 -----
@@ -554,7 +563,7 @@ Budgets
    "APB", "2.2 ns input and output delay", "5,000 - 2,200 - 25 = 2,775 ps remain inside"
    "``fault``", "350 ps output delay", "339 ps from the fault register in the FCU, in the column's north half, along the arm to the east edge"
    "slice ports", "400 ps input and output delay in ``func``, 5.6 ns in ``shift``", "Every slice port is registered on both sides, so the top's side, the wire along the arm, gets the larger share: 714 - 400 - 25 = 289 ps remain inside the slice, and 400 ps for up to about 320 um from the junction to the far end of a slice's port edge."
-   "size", "synthesized: slice 47,747 cells, top's own 77,269; placed and routed: 81,384 and 126,629 (release 1.0, slice run J and top run 51)", "Against estimates of 65,000 and 36,000 instances. The four slices and the top hold about 452,000 placed instances (4 x 81,384 + 126,629) against the 296,000 estimated, taps, fillers and decaps left out. By the layout's own count of top run 51, the top's 126,629 are 79,065 cells of logic from synthesis (the 288-bit crossbar, response buffers and checkers, resized and restructured), 38,276 repair buffers (24,043 of them repeaters in the arm, 10,147 in the column and 4,086 in the port-stage rows), 4,908 hold cells (3,329 of them in the port-stage rows), 2,508 buffers at the NoC pins, 1,698 cells of the clock tree and 174 delay cells at the scan inputs. The sign-off's size check, by its own count, passes at both levels against its ceilings of 130,000 and 72,000."
+   "size", "synthesized: slice 47,747 cells, top's own 77,269 (the sign-off's count, releases 1.0 and 1.1); placed and routed: 81,384 and 126,629 in release 1.0 (slice run J, top run 51), 84,138 and 127,454 in release 1.1 (slice run K, top run 54)", "Against estimates of 65,000 and 36,000 instances. The four slices and the top hold about 452,000 placed instances in release 1.0 (4 x 81,384 + 126,629) and 464,000 in release 1.1, against the 296,000 estimated, taps, fillers and decaps left out. By the layout's own count of top run 51, the top's 126,629 are 79,053 cells of logic from synthesis (the 288-bit crossbar, response buffers and checkers, resized and restructured), 38,276 repair buffers (24,043 of them repeaters in the arm, 10,147 in the column and 4,086 in the port-stage rows), 4,908 hold cells (3,329 of them in the port-stage rows), 2,520 buffers at the NoC pins, 1,698 cells of the clock tree and 174 delay cells at the scan inputs. Top run 54 has 79,022, 38,063 (23,205 in the arm), 6,048 hold cells (3,730 in the port-stage rows, 1,025 in the arm), 2,520, 1,627 (87 of them delaying the response port stage) and 174. The sign-off's size check, by its own count, passes at both levels against its ceilings of 130,000 and 72,000."
    "synthesis target", "90% of the period", "The spare time goes back into smaller cells. Synthesis at commit c203079 meets 714 ps with 87 ps to spare in the slice and 94 ps at the top, by its own estimate of the layout."
    "Vt", "SLVT at most 32% of instances", "LVT is the base, SLVT only from timing repair"
    "IR drop", "0.6% slice, 2.4% top", "see Power"

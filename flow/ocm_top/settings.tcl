@@ -112,8 +112,9 @@ set clock_cells_off_bands 1
 # nocN_rsp_ready -11.4 ps, from other registers +40.8 ps, to the NoC outputs
 # +42.2 ps, to other registers +38.6 ps. Setup gains 0.95 and loses 1.092 of
 # each picosecond, so 24 ps leaves about +11 ps on both sides. The request
-# port stage stays at the mean: its held words reach the crossbar's skid at
-# +9.8 ps.
+# port stage stays at the mean: its inputs read -3.2 ps of setup at SS and
+# +2.3 ps of hold at FF on the same paths, a port buffer and delay cells, so a
+# later branch moves that window and does not widen it.
 set port_clock_name clk
 set port_clock_cells {u_response.g_port*}
 set port_clock_offset 24
