@@ -20,6 +20,25 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
+# Strips beside the sides of the level's macros, where a level asks for them.
+# The rails of a row that ends at a macro are fed from one side only, and two
+# BUFx12f tree cells of the top against a log macro's side read 2.71% of drop
+# on VSS in the sign-off of top run 54, where the rest of the die read at
+# most 1.87%.
+if {[info exists clock_cells_off_macro_sides]} {
+  set strip [expr {round($clock_cells_off_macro_sides * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(MACROS)} {
+      continue
+    }
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMin] - $row_height}]
+    set y1 [expr {[$box yMax] + $row_height}]
+    lappend keepouts [list [expr {[$box xMin] - $strip}] $y0 [$box xMin] $y1]
+    lappend keepouts [list [$box xMax] $y0 [expr {[$box xMax] + $strip}] $y1]
+  }
+}
+
 proc in_band {x0 y0 x1 y1} {
   foreach keepout $::keepouts {
     lassign $keepout kx0 ky0 kx1 ky1
@@ -180,7 +199,7 @@ foreach inst $clock_cells {
     incr left
   }
 }
-puts [format "clock tree: %d of %d trunk cells moved off the M6 bands (%.2f um on average, at most %.2f), %d left in them" \
+puts [format "clock tree: %d of %d trunk cells moved off the M6 bands and keep-out strips (%.2f um on average, at most %.2f), %d left in them" \
   [llength $moved] [llength $clock_cells] \
   [expr {[llength $moved] ? $total_move / double($dbu) / [llength $moved] : 0}] \
   [expr {$longest_move / double($dbu)}] $left]

@@ -101,6 +101,12 @@ set clock_gate_span 100
 set clock_rule_layers M5
 set clock_cells_off_bands 1
 
+# Trunk cells keep 3 um from the sides of the log macros, whose rows end there
+# with rails fed from one side: two BUFx12f tree cells against the east log
+# macro read 2.71% of drop on VSS in the sign-off of top run 54 (limit 2.4%),
+# where the rest of the die read at most 1.87%.
+set clock_cells_off_macro_sides 3.0
+
 # The response port stage (output registers, their skid, the selects that
 # nocN_rsp_ready steers and the order queues) is clocked 24 ps after the mean
 # arrival that the port budgets count from (flow/port_clock.tcl). An input
