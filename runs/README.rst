@@ -81,6 +81,8 @@ run, with the paths or report lines behind it, is in the file named in the first
    "top_layout.rst, run 52", "8ec79ac (working build folder)", "top", "route, extracted", "-111.1", "-8,483", "-5.5", "23,812 tracks", "39", "131,846", "21,045"
    "top_layout.rst, run 53", "8ec79ac without the port-stage branch", "top", "global route", "", "", "", "23,425 tracks", "", "", ""
    "top_layout.rst, run 54", "fc31456 (working build folder)", "top", "final, extracted", "+11.3", "0", "+6.8", "17,268 tracks at global route", "0", "127,454", "20,852"
+   "release.rst, first candidate", "294418e, clean clone (top run 54)", "top", "whole sign-off, SIGNOFF FAIL on IR (VSS 2.71%)", "+18.3", "", "+6.4", "", "0", "127,454", "20,852"
+   "top_layout.rst, run 55", "07fd032 (working build folder)", "top", "final, extracted", "+4.1", "0", "+7.2", "16,642 tracks at global route", "0", "128,188", "20,891"
 
 Slack is the worst setup and hold slack over SS and FF where the stage is extracted. TNS is in ps.
 Cell area is in um2, without fill and taps. A blank field was not measured in that run.
