@@ -117,13 +117,17 @@ set clock_cells_off_macro_sides 3.0
 # corrected grade the response port stage's paths read, at SS: from
 # nocN_rsp_ready -11.4 ps, from other registers +40.8 ps, to the NoC outputs
 # +42.2 ps, to other registers +38.6 ps. Setup gains 0.95 and loses 1.092 of
-# each picosecond, so 24 ps leaves about +11 ps on both sides. The request
+# each picosecond, so 24 ps leaves about +11 ps on both sides. The sign-off
+# holds every port register within 5% of the period (35.7 ps) of the mean
+# arrival, and with 24 ps the branch's latest registers reached 36.5 ps (9 of
+# 3,661 over, whole sign-off of top run 55), so the branch aims at 16 ps: its
+# latest registers stand about 14 ps above its mean. The request
 # port stage stays at the mean: its inputs read -3.2 ps of setup at SS and
 # +2.3 ps of hold at FF on the same paths, a port buffer and delay cells, so a
 # later branch moves that window and does not widen it.
 set port_clock_name clk
 set port_clock_cells {u_response.g_port*}
-set port_clock_offset 24
+set port_clock_offset 16
 set port_clock_delay_cell BUFx4_ASAP7_75t_L
 
 # Sign-off's extraction read the top's setup 2.1 ps under the flow's (run 48);
