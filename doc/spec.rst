@@ -499,26 +499,27 @@ from its own paths' setup and hold together:
   other registers and +167.4 ps to ``req_ready``.
 - The response port stage (``u_response.g_port*``: the output registers and
   their skid, the selects that ``nocN_rsp_ready`` steers and the order
-  queues) arrives 24 ps after the mean at SS, without derate. Setup gains
+  queues) is aimed 16 ps after the mean at SS, without derate. Setup gains
   0.95 ps of each picosecond on the paths into it and loses 1.092 ps on the
   paths out of it. On the release 1.0 layout under this grade they read -11.4
   ps from ``nocN_rsp_ready`` and +40.8 ps from other registers, and +42.2 ps
-  to the NoC outputs and +38.6 ps to other registers, so 24 ps leaves about
-  +11 ps on each side. Hold at FF loses on its inputs, which delay cells on
-  the short paths repair, and gains on its outputs, whose hold cells come
-  off.
+  to the NoC outputs and +38.6 ps to other registers, so 24 ps would leave
+  about +11 ps on each side. The sign-off, however, holds every port register
+  within 5% of the period (35.7 ps) of the mean arrival, and the branch's
+  latest registers stand about 14 ps after its own mean: aimed at 24 ps, they
+  reached 36.5 ps at SS (top run 55). At 16 ps they stand about 30 ps after
+  the mean. Hold at FF loses on the branch's inputs, which delay cells on the
+  short paths repair, and gains on its outputs.
 
 The stage after the tree (``flow/port_clock.tcl``) puts a buffer in front of
 each leaf driver whose registers all belong to the response port stage, until
 the leaf's mean arrival is within half a buffer of the aim. A leaf shared with
-other registers keeps its arrival. In release 1.1 (top run 55) the tree's mean
-arrival is 487.0 ps, and 87 buffers bring the branch's 2,383 registers on
-their own leaves to a mean of 510.0 ps against an aim of 511.0 ps; 35 shared
-leaves keep theirs. On its final extraction the response port stage reads
-+12.3 ps from ``nocN_rsp_ready``, +36.0 ps to the NoC outputs and +13.8 ps to
-other registers at SS, with +10.0 ps and +11.8 ps of hold at FF at its inputs
-and outputs, and the request port stage +5.2 ps of setup at SS and +15.4 ps of
-hold at FF from its inputs (``runs/top_layout.rst``).
+other registers keeps its arrival. In top run 56, with the aim at 16 ps, the
+tree's mean arrival is 487.0 ps and 85 buffers bring the branch's registers on
+their own leaves to a mean of 509.4 ps (494.5 to 519.7 ps). On its final
+extraction the response port stage reads +11.9 ps from ``nocN_rsp_ready``,
++43.5 ps to the NoC outputs and +30.9 ps to other registers at SS, with +13.7
+ps and +13.5 ps of hold at FF at its inputs and outputs (``runs/top_layout.rst``).
 
 Grade
 -----

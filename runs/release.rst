@@ -1,7 +1,130 @@
-Release 1.0: the recorded ``make signoff``
-==========================================
+Releases: the recorded ``make signoff`` runs
+============================================
 
-Release 1.0 is commit dde2130, tagged ``v1.0``. A fresh clone of it, with an empty build
+Release 1.1 candidates: the corrected grade
+-------------------------------------------
+
+Release 1.1 puts the grade's 4% aging on every late delay, the launch clock included
+(design review row L12), and closes both levels again under it. Each candidate below is
+``make signoff THREADS=8`` from a fresh clone with an empty build folder on this machine
+(15 cores, 47 GB). **No candidate has given SIGNOFF PASS at both levels yet: release 1.1
+is not signed off.**
+
+The grade on the release 1.0 layouts, and on the second candidate's, at the worst path of
+each check (``scripts/read_timing.tcl`` for release 1.0's layouts on their final
+databases and extractions, the whole sign-off for the candidate):
+
+.. csv-table::
+   :header: "Level, corner, mode, check", "Release 1.0, its grade", "Release 1.0 layouts, corrected grade", "Second candidate (07fd032), corrected grade, sign-off"
+   :widths: 25, 18, 22, 25
+
+   "top, SS, func, setup", "+9.8 ps", "-11.4 ps, TNS -117 ps", "+6.9 ps"
+   "top, FF, func, hold", "+7.7 ps", "+1.4 ps", "+7.3 ps"
+   "slice, SS, func, setup", "+16.4 ps", "+6.3 ps", "+6.6 ps"
+   "slice, FF, func, hold", "+11.6 ps", "+7.3 ps", "+10.3 ps"
+
+First candidate, commit 294418e
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Started at 05:47. Its layouts were slice run K and top run 54, the same final DEFs as the
+working build folder's. The slice's whole sign-off gave SIGNOFF PASS (28 checks; setup
++6.6 ps, hold +10.3 ps, 134.39 mW, drop 0.39% on VDD and 0.56% on VSS). The top's whole
+sign-off failed its IR check on VSS (2.71% against 2.4%, at two tree cells against the
+east log macro's side, ``runs/top_layout.rst``, run 55) and passed every other check that
+had reported when the run was stopped at 08:11, to leave the machine's memory to the
+second candidate: lock, size, structure, design, placement, crossings, equivalence,
+bench, grid, parasitics, electrical, slack (setup +18.3 ps at SS, hold +6.4 ps at FF),
+corners, coverage, RTL, LVS, macros, gate-level simulation, power, routing, mutants, DRC
+and goals. Its clocks, SDC, constraint, exception and levels checks did not finish.
+
+Second candidate, commit 07fd032
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 07fd032 adds the strips that keep trunk cells off the log macros' sides. Its clean
+clone ran from 07:31:28 to 10:11:11 (160 minutes), exit status 2, because the top's
+sign-off failed one check.
+
+.. csv-table::
+   :header: "Step", "Finished", "Result"
+   :widths: 30, 10, 60
+
+   "synthesis of the slice", "07:31:33", "47,747 cells (the sign-off's count)"
+   "slice layout to GDS (slice run K)", "07:35:41", "final WNS +6.0 ps, hold +11.1 ps, 84,138 cells, 0 router violations"
+   "synthesis of the top", "07:35:57", "77,269 cells"
+   "top layout to GDS (top run 55)", "07:45:16", "final WNS +4.1 ps, hold +7.2 ps, 128,188 cells, 0 router violations"
+   "whole sign-off of the slice", "08:09:06", "SIGNOFF PASS, 28 checks"
+   "whole sign-off of the top", "10:01:55", "SIGNOFF FAIL: 28 checks pass, clocks fails"
+   "own checks, planted faults, hand-off views, grade reports", "10:11:11", "every own check passes, every planted fault caught"
+
+The final DEFs are those of slice run K and top run 55 in the working build folder, byte
+for byte. The top's failing item, from the sign-off's log:
+
+::
+
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/SS/clk: 0.036488 ns (at most 0.0357), u_response.g_port[0].g_entry[1].data[276]$_DFF_P_/CLK at 0.5384, mean 0.5019; 9 of 3661 port registers over
+    SIGNOFF FAIL ocm_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The sign-off holds every port register within 5% of the period of the mean clock arrival.
+The response port stage's branch, aimed 24 ps after the mean, put its latest registers
+36.5 ps after it at SS (27.5 ps at TT and 21.7 ps at FF pass). The figures of the rest of
+the top's sign-off: setup +6.9 ps at SS, hold +7.3 ps at FF (both modes), 634.38 mW, drop
+1.25% on VDD and 1.87% on VSS, 0 router violations, DRC on its drawn windows, LVS,
+levels (the slice's passing run on the same GDS) and every other check passed. The slice's
+sign-off was the first candidate's figure for figure.
+
+The project's own checks in this run, excerpts of its log::
+
+    PASS trunk_layers  8567.7 um of trunk wire, 272.7 um below M5, 0.0 um of it beyond 1.5 um of a pin (0 shapes)
+    PASS trunk_layers  21969.3 um of trunk wire, 847.7 um below M5, 0.0 um of it beyond 1.5 um of a pin (0 shapes)
+    PASS m6_tracks     0 shapes on 1472 reserved M6 tracks in 46 bands (138 M6 blockages), 133720 nets and all pins read
+    PASS clock_slew    SS func: worst 53.5 ps at clkbuf_0__11044_/A (buffer) (at most 60), 0 pins over, 0 untimed
+    PASS clock_slew    SS func: worst 57.6 ps at clkbuf_0__026277__copy2/A (buffer) (at most 60), 0 pins over, 0 untimed
+    PASS skew_clk      SS: 33.0 ps over 12579 sinks, 247.0 at g_bank[1].u_bank.read_q[155]$_DFFE_PP_/CLK to 280.0 at u_output_queue.g_entry[11].stored[274]$_DFF_P_/CLK (at most 60)
+    PASS skew_clk      SS: 54.1 ps over 75184 sinks, 480.5 at u_slice1/g_bank[1].u_bank.read_q[155]$_DFFE_PP_/CLK to 534.5 at u_response.g_port[0].g_entry[1].data[276]$_DFF_P_/CLK (at most 120)
+    PASS insertion_clk SS: 534.5 ps at u_response.g_port[0].g_entry[1].data[276]$_DFF_P_/CLK (at most 650)
+    PASS flat_setup_ss_func worst 7.1 ps
+    PASS flat_hold_ff_func  worst 0.8 ps
+    PASS scan-shift on ocm_slice ocm_top
+    PASS reset_x       ocm_top: no control output unknown in 600 clk cycles after each reset (rst_n 40 clk, presetn 5 pclk)
+    PASS ir_split      ocm_slice 0.556% (at most 0.6%) from build/signoff/ocm_slice/report.json
+    PASS ir_split      ocm_top 1.867% (at most 2.4%) from build/signoff/ocm_top/report.json
+    PASS ir_split      sum 2.423% (at most 3.0%)
+    PASS port_stage    61.14% of 6853 um2 of rows (at most 70% before hold repair), 25115 cells, x 278.784 to 395.136, y 0.540 to 60.576
+    PASS vt_mix        SLVT 16.78% of 128188 cells (at most 32%): SLVT 21509, LVT 106538, RVT 141, unknown 0, 7375 physical-only left out
+    PASS checks on ocm_slice ocm_top
+    PASS lec-layout on ocm_slice ocm_top
+    PASS check-faults: every planted fault was caught
+    PASS grade-reports: build/handoff/timing
+
+Shift mode and the FF flat checks read as in ``runs/top_layout.rst`` (run 55). The final
+files had these MD5 sums:
+
+.. csv-table::
+   :header: "File", "MD5"
+   :widths: 40, 40
+
+   "build/ocm_slice/layout/final.def", "01de5e9fbe2c8198b27021882e9f9ed6"
+   "build/ocm_slice/layout/final.gds", "b2715b8b2d01a003da42c34e14a1ba4b"
+   "build/ocm_top/layout/final.def", "3e6d91d8b367586cb5929a5f2b166b13"
+   "build/ocm_top/layout/final.gds", "589452b7fd5df710ba97c5e38a823003"
+
+The fix and what is left
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 133b1b4 aims the response port stage's branch at 16 ps after the mean instead of
+24 ps (``runs/top_layout.rst``, run 56: the latest branch register 32.7 ps after the tree's
+mean in the tree stage's estimate, against 38.3 ps in run 55, final WNS +9.2 ps, hold +7.1
+ps, 0 router violations). its clocks, slack and IR checks alone were started on top run 56 in the working build
+folder (``signoff run --only slack,clocks,ir``) and had not finished when this record was
+written. No clean-checkout ``make signoff`` of a commit with
+the fix has run: release 1.1 is not signed off.
+
+Release 1.0
+-----------
+
+
+Release 1.0 is commit dde2130. A fresh clone of it, with an empty build
 folder, ran::
 
     make signoff THREADS=8
@@ -57,8 +180,8 @@ The hand-off views in ``build/handoff/``: for each level its GDS, DEF, LEF, fina
 netlist, Liberty at SS, TT and FF, SPEF at SS, TT and FF, and the SDC of each mode, and
 the grade script with the timing reports (``doc/integration.rst``).
 
-Grade reports
--------------
+Grade reports of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade-reports target judges only that each report was made, and it passed. Its top
 report at SS in the functional mode read setup -6.9 ps at 6 ends (-27.3 ps in all) on
@@ -90,8 +213,8 @@ folder (final DEFs equal to the release run's) read:
 Shift mode reads the same hold figures. Each figure is an estimate where it touches the
 typical-only SRAM views or, at the top outside the flat rows, the slice's timing views.
 
-Earlier attempts
-----------------
+Earlier attempts at release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first ``make signoff`` from a clean clone (commit 5881c94) stopped at once: the own
 checks were prerequisites of the target, so they ran before any layout existed. They run
@@ -103,7 +226,7 @@ the stage after routing and the trunk reroute in 9761faa, and the top's trunk ro
 dde2130, before this run.
 
 Repeat on a replacement machine
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The machine that built release 1.0 was replaced by another of the same kind (15 cores,
 47 GB, the same tool versions as ``tools/README.rst`` gives). Its build folders did not

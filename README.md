@@ -22,90 +22,107 @@ runs over a slice.
 
 ## Status
 
-**Release 1.0** is commit dde2130 (tag `v1.0`). From a clean clone of it, `make signoff THREADS=8`
-rebuilt both levels from the RTL to GDS (the stages after routing included), ran the
-whole sign-off of each level with `--record`, the project's own checks and their planted
-faults, and built the hand-off views (`runs/release.rst`). The layouts are slice run J and
-top run 51 (`runs/slice_layout.rst`, `runs/top_layout.rst`).
+**Release 1.1 is not signed off.** Its latest candidate, commit 07fd032, ran `make signoff
+THREADS=8` from a clean clone: it rebuilt both levels from the RTL to GDS (slice run K, top
+run 55), ran the whole sign-off of each level with `--record`, the project's own checks and
+their planted faults, and built the hand-off views and grade reports (`runs/release.rst`).
+The slice gives **SIGNOFF PASS** (28 checks). The top gives **SIGNOFF FAIL** on one item of
+its clocks check, the sign-off's bound on port registers: the response port stage's latest
+registers stood 36.5 ps after the mean clock arrival at SS against 35.7 ps (9 of 3,661 port
+registers over); its other 28 checks passed, among them slack (setup +6.9 ps at SS, hold
++7.3 ps at FF), IR drop, DRC, LVS, levels and mutants. Every own check passed. The fix
+(commit 133b1b4) aims the response port stage at 16 ps after the mean instead of 24 ps;
+top run 56, built with it in the working build folder, reads +9.2 ps of setup and +7.1 ps of hold in the flow; the sign-off's clocks, slack and IR checks alone were started on it and had not finished when this was written. The clean-checkout `make signoff` of a release 1.1 commit that gives SIGNOFF PASS at both
+levels is still to be run; `signoff/pending` stays empty, so that run judges every check.
 
-Both levels are **signed off**. The whole sign-off gives **SIGNOFF PASS** for the slice
-(28 checks pass, 24 minutes) and **SIGNOFF PASS** for the top (29 checks pass, among them
-slack, electrical, drc, lvs, routing, IR drop, clocks, the constraint audit, gate-level
-simulation, equivalence, mutants and levels, which found the slice's passing run on the
-same GDS; 1 hour 54 minutes) (`runs/slice_signoff.rst`, `runs/top_signoff.rst`). Every
-one of the project's own checks passes on both final layouts, with their planted faults
-caught, and `signoff/pending` is empty. The commits after the release hold the records and
-documents of that run and one fix to the reader of the project's own timing reports (the
-SDC read again after the SPEF), whose reports were run again on the same layouts
-(`runs/release.rst`).
+Release 1.0 is commit dde2130, signed off under the grade that it had (`runs/release.rst`).
 
-On a replacement machine of the same kind, a fresh clone of commit 8d1145e ran `make signoff
-THREADS=8` again in 138 minutes, exit status 0: SIGNOFF PASS at both levels, and every
-figure of `runs/signoff.csv` and every own check's line quoted in the release record came
-out equal to the release run's, so the layouts are slice run J and top run 51 again
-(`runs/release.rst`, section Repeat on a replacement machine).
+What changed since release 1.0 (commit dde2130, unchanged in the history; no file that it builds from was edited in it):
 
-Figures come from that run unless the last column names another; they are recorded in
-`runs/` and in `runs/signoff.csv`.
+- The grade. Release 1.0 derated late clock delays by 1.05 and late data delays by 1.092, so
+  the launch clock carried no aging. Every late cell and net delay now takes 1.092, clock
+  and data alike, and every layout stage takes the grade as an input (specification,
+  Grade; design review row L12). Release 1.0's layouts read -11.4 ps of setup at the top
+  and +6.3 ps in the slice under it.
+- The response port stage is clocked after the mean arrival that the port budgets count
+  from, 16 ps at the aim, built by the tree stage (`flow/port_clock.tcl`); the request port
+  stage stays at the mean (specification, Clock tree).
+- The top's placement is spread to 60% at most, so that the arm's ends beside the column
+  keep room for the hold cells that the corrected grade adds (top runs 52 to 54).
+- The top's trunk cells keep 3 um from the log macros' sides, where the first release
+  candidate's sign-off found 2.71% of drop on VSS (top run 55).
+- The README's picture is the routed top; the specification's size row and review row L7
+  give the released cell counts.
 
-**RTL freeze**: the RTL was frozen at commit cbc8b00. The changes since, each with its
-reason, are recorded in `runs/`: the scrub interval fix (review row L8,
-`runs/scrub_interval.rst`), the crossbar's request skids and the early reset of the NoC
-handshake registers (review rows V1 and V2, `runs/top_rtl_rev2.rst`), and 17 scan chains
-at the top for the skids' flops (`runs/top_layout.rst`, runs 47 and 48).
+Figures come from the second release 1.1 candidate's run (commit 07fd032, slice run K, top
+run 55) unless the last column names another; they are recorded in `runs/` and in
+`runs/signoff.csv`.
+
+**RTL freeze**: the RTL was frozen at commit cbc8b00, and release 1.1 changes none of it.
+The changes after the freeze, each with its reason, are recorded in `runs/`: the scrub
+interval fix (review row L8, `runs/scrub_interval.rst`), the crossbar's request skids and
+the early reset of the NoC handshake registers (review rows V1 and V2,
+`runs/top_rtl_rev2.rst`), and 17 scan chains at the top for the skids' flops
+(`runs/top_layout.rst`, runs 47 and 48).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sustained accesses, four ports, uniform addresses | at least 2,400 per 1,000 cycles | 2,608 | top sign-off bench (release run) |
-| idle read latency, top | at most 12 cycles | 11 | top sign-off bench (release run) |
-| one port alone, requests to consecutive words | about one a cycle | 1,000 per 1,000 cycles | top sign-off bench (release run) |
-| idle read latency, slice | at most 6 cycles | 6 | slice sign-off bench (release run) |
-| mutants caught, slice bench | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | slice sign-off mutants (release run) |
-| mutants caught, top bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | top sign-off mutants (release run) |
-| coverage, lines and branches | 90% at each level | slice 100% and 100%, top 99.6% and 97.9% | sign-off coverage (release run) |
-| slice setup and hold, every mode at SS, TT and FF | at least 0 | setup +16.2 ps, hold +11.2 ps | slice sign-off (release run) |
-| top setup and hold, sign-off | at least 0 | setup +12.2 ps at SS, hold +7.3 ps at FF, both modes | top sign-off (release run) |
-| top setup and hold, flat across the levels, and the grade reports | at least 0 | setup +9.8 ps at SS, hold +7.7 ps at FF, both modes | own flat timing (release run); grade reports after the reader fix, on the same layouts (`runs/release.rst`) |
-| router violations, unrouted nets | none | 0 and 0 at both levels | slice run J, top run 51, both sign-offs |
-| data slew | 90 ps | no pin over at either level in the sign-off; the flow's final extraction of the top holds 4 pins at most 1.5 ps over | both sign-offs' electrical checks; final stage of top run 51 |
-| clock-pin slew, every tree pin | 60 ps | slice 50.5 ps, top 58.1 ps at SS (all corners and modes) | own check (release run) |
-| skew, insertion | 60 ps in a slice, 120 ps across the levels, 650 ps | slice 33.7 ps; across the levels 67.3 ps; insertion 564.0 ps at SS | own check (release run) |
-| static IR drop | 3% in all, 0.6% in a slice, 2.4% at the top | slice 0.43% VDD, 0.38% VSS; top 1.23% VDD, 1.90% VSS with the slices' current; split 0.428% + 1.901% = 2.329% | both sign-offs and the own IR split (release run) |
-| power | | slice 134.75 mW; top 633.9 mW, of which 552.8 mW in its macros, the four slices included (the SRAMs' power is an estimate) | both sign-offs (release run) |
-| outline and area | slice 38,300 to 40,000 um2 at 2:1; top 1.9 to 2.1:1, at most 225,000 um2 | slice 278.2 x 140.3 um, 39,020 um2, 62.5%; top 673.9 x 331.9 um, 2.03:1, 223,655 um2 | own floorplan check (release run) |
-| port-stage rows | room for the input hold cells | 61.7% filled after hold repair (3,930 hold cells at the tree) | own floorplan check (release run) |
-| SLVT share | at most 32% of instances | slice 7.8%, top 15.3% | own Vt check (release run) |
-| reserved M6 tracks empty | no wire or via | none on 736 tracks (slice) and 1,472 (top, whole die width) | own check (release run) |
-| clock trunks on M5 and above, pin access aside | all | below M5 beyond 1.5 um of a pin: 0.0 um at both levels | own check (release run) |
-| scan chains | at most about 1,500 flops, every chain shifts | slice 1,257, top 1,463; 68 of 68 chains shift | own checks (release run) |
+| sustained accesses, four ports, uniform addresses | at least 2,400 per 1,000 cycles | 2,608 | top sign-off bench (second candidate) |
+| idle read latency, top | at most 12 cycles | 11 | top sign-off bench (second candidate) |
+| one port alone, requests to consecutive words | about one a cycle | 1,000 per 1,000 cycles | top sign-off bench (second candidate) |
+| idle read latency, slice | at most 6 cycles | 6 | slice sign-off bench (second candidate) |
+| mutants caught, slice bench | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | slice sign-off mutants (second candidate) |
+| mutants caught, top bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | top sign-off mutants (second candidate) |
+| coverage, lines and branches | 90% at each level | slice 100% and 100%, top 99.6% and 97.9% | sign-off coverage (second candidate) |
+| slice setup and hold, every mode at SS, TT and FF, corrected grade | at least 0 | setup +6.6 ps, hold +10.3 ps | slice sign-off (second candidate) |
+| top setup and hold, sign-off, corrected grade | at least 0 | setup +6.9 ps at SS, hold +7.3 ps at FF, both modes | top sign-off (second candidate) |
+| top setup and hold, flat across the levels, corrected grade | at least 0 | setup +7.1 ps at SS, hold +0.8 ps at FF, both modes | own flat timing (second candidate) |
+| port registers' clock, sign-off bound | within 35.7 ps of the mean arrival | **36.5 ps at SS, 9 of 3,661 over: fails**; 27.5 ps at TT, 21.7 ps at FF | top sign-off, clocks (second candidate) |
+| router violations, unrouted nets | none | 0 and 0 at both levels | slice run K, top run 55, both sign-offs |
+| data slew | 90 ps | no pin over at either level, in the sign-off and in the flow's final extraction | both sign-offs' electrical checks; final stage of top run 55 |
+| clock-pin slew, every tree pin | 60 ps | slice 53.5 ps, top 57.6 ps at SS (all corners and modes) | own check (second candidate) |
+| skew, insertion | 60 ps in a slice, 120 ps across the levels, 650 ps | slice 33.0 ps; across the levels 54.1 ps; insertion 534.5 ps at SS | own check (second candidate) |
+| static IR drop | 3% in all, 0.6% in a slice, 2.4% at the top | slice 0.39% VDD, 0.56% VSS; top 1.25% VDD, 1.87% VSS with the slices' current; split 0.556% + 1.867% = 2.423% | both sign-offs and the own IR split (second candidate) |
+| power | | slice 134.39 mW; top 634.38 mW, the four slices included (the SRAMs' power is an estimate) | both sign-offs (second candidate) |
+| outline and area | slice 38,300 to 40,000 um2 at 2:1; top 1.9 to 2.1:1, at most 225,000 um2 | slice 278.2 x 140.3 um, 39,020 um2, 63.0%; top 673.9 x 331.9 um, 2.03:1, 223,655 um2 | own floorplan check (second candidate) |
+| port-stage rows | room for the input hold cells | 61.1% filled before hold repair (4,407 hold cells at the tree) | own floorplan check (second candidate) |
+| SLVT share | at most 32% of instances | slice 7.9%, top 16.8% | own Vt check (second candidate) |
+| reserved M6 tracks empty | no wire or via | none on 736 tracks (slice) and 1,472 (top, whole die width) | own check (second candidate) |
+| clock trunks on M5 and above, pin access aside | all | below M5 beyond 1.5 um of a pin: 0.0 um at both levels | own check (second candidate) |
+| scan chains | at most about 1,500 flops, every chain shifts | slice 1,257, top 1,463; 68 of 68 chains shift | own checks (second candidate) |
 
 ## Closed and open
 
-Closed: the specification, interface and integration notes for revision 2 of the top
-floorplan (`doc/`), the design review table with rows V1 to V3, the two Murphi models
-(`make model`), the RTL of both levels with the scrub interval fix, the crossbar's request
-skids and the early reset of the NoC handshake, both benches with their figures, coverage
-and mutant scores, the constraints by mode, the grade script, synthesis and equivalence of
-both levels, the cross-shaped top floorplan (outline, die goal, pins, M6 bands across the
-die width, port-stage rows) with its own checks and planted faults, the clock trunks of
-both levels on M5 and above, the stage after routing with its setup and hold margins and
-trunk reroute, both levels routed to GDS with no router violation and no slew miss in the
-sign-off, the
-hand-off views and grade reports, scan shift through every chain, four-state reset, flat
-timing across the levels at SS and FF in both modes, the clock-pin slew, skew and
-insertion checks, and the whole sign-off of both levels from one `make signoff`.
+Closed: the specification, interface and integration notes (`doc/`), with the grade of
+release 1.1 and the port stages' clock arrival; the design review table with rows L12 (the
+grade) and V1 to V3; the two Murphi models (`make model`); the RTL of both levels, unchanged
+since release 1.0; both benches with their figures, coverage and mutant scores; the
+constraints by mode and the corrected grade script; synthesis and equivalence of both
+levels; the cross-shaped top floorplan with its own checks and planted faults; both levels
+closed under the corrected grade in the flow (slice +6.0 ps, top +4.1 ps in run 55 and +9.2
+ps in run 56) and in the whole sign-off's slack, IR drop, DRC, LVS and every check but one;
+the hand-off views and grade reports; scan shift through every chain, four-state reset,
+flat timing across the levels, clock-pin slew, skew and insertion; a clean-clone CI
+rehearsal of commit 9c3a33c (`runs/ci.rst`).
 
-Open: nothing is listed in `signoff/pending`. What rests on estimates or stays a known
-limit: the SRAM macros have typical-only timing views, so paths through them and their
-power are estimates (the sign-off's notes); the flow's own repair does not time TT, which
-the sign-off does; the stage after routing left two clock-gate nets of the top at 58.1
-and 56.8 ps of slew, under the 60 ps limit and over its 56 ps aim; the sign-off's DRC ran
-its deck on the windows that it draws (84 of the slice's 420, 463 of the top's 2,312);
-the flow's final extraction of the top holds 4 data pins at most 1.5 ps over 90 ps, which
-the sign-off's electrical check passes on its own extraction. Weaknesses without a fix are
-in `doc/design_review.rst`. A clean-clone CI rehearsal of the records commit f21eb56
-passed in 34 minutes, and one of commit 8d1145e on the replacement machine in 33 minutes,
-with the same flow figures (`runs/ci.rst`).
+Open:
+
+- **Release 1.1 is not signed off.** The second candidate's top fails the sign-off's bound
+  on port registers' clock arrival by 0.8 ps at SS (see Status). The fix is commit 133b1b4;
+  top run 56 is built with it, and the whole clean-checkout `make signoff` of a commit with it is still to be run.
+- The flat timing across the levels reads hold +0.8 ps at FF on run 55, at
+  `noc1_req_ready`'s output path, whose budget counts from the register nearest the mean
+  over the slices' registers too; it passes.
+- The slice's VSS drop is 0.556% against its 0.6% share, at a clock buffer; release 1.0 read
+  0.38%.
+- The slice's worst setup path (+6.0 ps in the flow, +6.6 ps in the sign-off) is
+  `req_valid` into the input stage's clock gate, which the tree clocks early; the RTL stays
+  frozen while it passes.
+- The SRAM macros have typical-only timing views, so paths through them and their power are
+  estimates; the flow's own repair does not time TT, which the sign-off does; the sign-off's
+  DRC ran its deck on the windows that it draws (463 of the top's 2,312).
+- Weaknesses without a fix are in `doc/design_review.rst`, and the four mutant survivors in
+  `doc/verification.rst`.
 
 ## Building and testing
 
@@ -126,7 +143,7 @@ whole sign-off of each level with `--record` and 8 workers, the slice first, the
 project's checks on the final layouts, among them clock routing, clock slew, skew and
 insertion, flat timing across the levels, scan shift, four-state reset, the IR split,
 floorplan, Vt and copies, their planted faults and layout equivalence, then the hand-off
-views; 165 minutes on 15 cores in the release run), `make handoff` (GDS, DEF, LEF,
+views; 160 minutes on 15 cores for the second release 1.1 candidate), `make handoff` (GDS, DEF, LEF,
 Liberty and SPEF at SS, TT and FF, netlist and SDC of each mode for both levels, the grade
 and its timing reports, in `build/handoff/`; `doc/integration.rst`), `make grade-reports`,
 `make flat-timing`, `make model`
