@@ -115,9 +115,9 @@ The fix and what is left
 Commit 133b1b4 aims the response port stage's branch at 16 ps after the mean instead of
 24 ps (``runs/top_layout.rst``, run 56: the latest branch register 32.7 ps after the tree's
 mean in the tree stage's estimate, against 38.3 ps in run 55, final WNS +9.2 ps, hold +7.1
-ps, 0 router violations). its clocks, slack and IR checks alone were started on top run 56 in the working build
-folder (``signoff run --only slack,clocks,ir``) and had not finished when this record was
-written. No clean-checkout ``make signoff`` of a commit with
+ps, 0 router violations). The sign-off's slack, clocks and IR checks alone on run 56 in the working build folder:
+slack passed (setup +14.6 ps at SS, hold +6.8 ps at FF), IR passed (1.20% on VDD, 1.64% on
+VSS). Its clocks check, which holds the port-register bound, had not finished when this record was written. No clean-checkout ``make signoff`` of a commit with
 the fix has run: release 1.1 is not signed off.
 
 Release 1.0

@@ -32,12 +32,12 @@ registers stood 36.5 ps after the mean clock arrival at SS against 35.7 ps (9 of
 registers over); its other 28 checks passed, among them slack (setup +6.9 ps at SS, hold
 +7.3 ps at FF), IR drop, DRC, LVS, levels and mutants. Every own check passed. The fix
 (commit 133b1b4) aims the response port stage at 16 ps after the mean instead of 24 ps;
-top run 56, built with it in the working build folder, reads +9.2 ps of setup and +7.1 ps of hold in the flow; the sign-off's clocks, slack and IR checks alone were started on it and had not finished when this was written. The clean-checkout `make signoff` of a release 1.1 commit that gives SIGNOFF PASS at both
+top run 56, built with it in the working build folder, reads +9.2 ps of setup and +7.1 ps of hold in the flow, and the sign-off's slack and IR checks alone pass on it (setup +14.6 ps at SS, hold +6.8 ps at FF; drop 1.20% on VDD, 1.64% on VSS). Its clocks check, which holds the port-register bound, had not finished when this was written. The clean-checkout `make signoff` of a release 1.1 commit that gives SIGNOFF PASS at both
 levels is still to be run; `signoff/pending` stays empty, so that run judges every check.
 
 Release 1.0 is commit dde2130, signed off under the grade that it had (`runs/release.rst`).
 
-What changed since release 1.0 (commit dde2130, unchanged in the history; no file that it builds from was edited in it):
+What changed since release 1.0 (commit dde2130; every change below is in a later commit, so that commit builds as it did):
 
 - The grade. Release 1.0 derated late clock delays by 1.05 and late data delays by 1.092, so
   the launch clock carried no aging. Every late cell and net delay now takes 1.092, clock
