@@ -117,7 +117,7 @@ Commit 133b1b4 aims the response port stage's branch at 16 ps after the mean ins
 mean in the tree stage's estimate, against 38.3 ps in run 55, final WNS +9.2 ps, hold +7.1
 ps, 0 router violations). The sign-off's slack, clocks and IR checks alone on run 56 in the working build folder:
 slack passed (setup +14.6 ps at SS, hold +6.8 ps at FF), IR passed (1.20% on VDD, 1.64% on
-VSS). Its clocks check, which holds the port-register bound, had not finished when this record was written. No clean-checkout ``make signoff`` of a commit with
+VSS). Its clocks check passed: the port-register bound reads 27.0 ps at SS against 35.7 ps, 0 of 3,661 over. A run of three checks ends SIGNOFF PARTIAL and signs nothing off. No clean-checkout ``make signoff`` of a commit with
 the fix has run: release 1.1 is not signed off.
 
 Release 1.0

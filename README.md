@@ -32,7 +32,7 @@ registers stood 36.5 ps after the mean clock arrival at SS against 35.7 ps (9 of
 registers over); its other 28 checks passed, among them slack (setup +6.9 ps at SS, hold
 +7.3 ps at FF), IR drop, DRC, LVS, levels and mutants. Every own check passed. The fix
 (commit 133b1b4) aims the response port stage at 16 ps after the mean instead of 24 ps;
-top run 56, built with it in the working build folder, reads +9.2 ps of setup and +7.1 ps of hold in the flow, and the sign-off's slack and IR checks alone pass on it (setup +14.6 ps at SS, hold +6.8 ps at FF; drop 1.20% on VDD, 1.64% on VSS). Its clocks check, which holds the port-register bound, had not finished when this was written. The clean-checkout `make signoff` of a release 1.1 commit that gives SIGNOFF PASS at both
+top run 56, built with it in the working build folder, reads +9.2 ps of setup and +7.1 ps of hold in the flow, and the sign-off's slack and IR checks alone pass on it (setup +14.6 ps at SS, hold +6.8 ps at FF; drop 1.20% on VDD, 1.64% on VSS). Its clocks check passes too: the port registers stand at most 27.0 ps after the mean at SS, against 35.7 ps. That run of three checks ends SIGNOFF PARTIAL and signs nothing off. The clean-checkout `make signoff` of a release 1.1 commit that gives SIGNOFF PASS at both
 levels is still to be run; `signoff/pending` stays empty, so that run judges every check.
 
 Release 1.0 is commit dde2130, signed off under the grade that it had (`runs/release.rst`).
@@ -109,7 +109,7 @@ Open:
 
 - **Release 1.1 is not signed off.** The second candidate's top fails the sign-off's bound
   on port registers' clock arrival by 0.8 ps at SS (see Status). The fix is commit 133b1b4;
-  top run 56 is built with it, and the whole clean-checkout `make signoff` of a commit with it is still to be run.
+  on top run 56 the sign-off's slack, IR and clocks checks alone pass (port registers 27.0 ps after the mean at SS), and the whole clean-checkout `make signoff` of a commit with it is still to be run.
 - The flat timing across the levels reads hold +0.8 ps at FF on run 55, at
   `noc1_req_ready`'s output path, whose budget counts from the register nearest the mean
   over the slices' registers too; it passes.
