@@ -59,7 +59,7 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 2200 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# Scan ports take the budget of the interface on the same clock. Chain 47 runs on pclk.
+# Scan ports take the budget of the interface on the same clock. Chain 57 runs on pclk.
 set scan_inputs [delete_from_list [get_ports scan_in*] [get_ports {scan_in[57]}]]
 set scan_outputs [delete_from_list [get_ports scan_out*] [get_ports {scan_out[57]}]]
 set_input_delay {*}$core -max 320 $scan_inputs

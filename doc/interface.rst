@@ -7,8 +7,10 @@ requests of one initiator to a 128 KiB memory of 288-bit words, and receives
 exactly one response per request, in request order. This document defines what
 is seen at those ports, and at the ports of the slice partition
 ``ocm_slice``, in enough detail to build a testbench from it. Clock periods
-are 714 ps for ``clk`` and 5 ns for ``pclk`` in functional mode, and a
-"cycle" is a ``clk`` cycle unless ``pclk`` is named.
+are 714 ps for ``clk`` and 5 ns for ``pclk`` in functional mode. Either clock
+may run slower than its rated period if ``rst_n`` lasts at least 4 ``pclk``
+cycles plus 12 ``clk`` cycles and ``presetn`` at least 4 ``pclk`` cycles plus
+3 ``clk`` cycles. A "cycle" is a ``clk`` cycle unless ``pclk`` is named.
 
 Top ports
 ---------
@@ -54,7 +56,8 @@ flow.
 NoC transfers
 -------------
 
-A transfer takes place in a cycle in which valid and ready are both high. Once
+A transfer takes place in a cycle in which valid and ready are both high. A
+request may change or be withdrawn before it is transferred. Once
 ``nocN_rsp_valid`` is high, the response (valid, data and error) is held
 unchanged until it is transferred, except by a core reset.
 ``nocN_req_ready`` does not depend combinationally on ``nocN_req_valid``. The
@@ -64,11 +67,16 @@ until the port's first response.
 
 Every request accepted outside a core reset gets exactly one response, and a
 port's responses come in the order of its requests, whatever slices they
-concern. A port holds ``nocN_req_ready`` low while its order queue of 16
-entries is full, and while the core is in reset or initializing. Because
-ready is computed a cycle ahead, before the next valid is seen, it can also be
-low for one cycle while the port's skid holds a word and its head waits, even
-if no request was offered in the cycle before.
+concern. A request takes an entry of its port's order queue of 16 when the
+crossbar grants it, and the crossbar grants a port's request only while that
+queue has a free entry. A port holds ``nocN_req_ready`` low while its port
+stage's skid is full, and while the core is in reset or initializing. With
+``nocN_rsp_ready`` held low, a port accepts 23 requests: 16 with order queue
+entries, 2 whose responses wait in the output entries, and 5 in the port stage
+and the crossbar's request skid. Because ready is computed a cycle ahead,
+before the next valid is seen, it can also be low for one cycle while the
+port's skid holds a word and its head waits, even if no request was offered in
+the cycle before.
 
 Word format and code
 --------------------
@@ -209,11 +217,11 @@ response has been delivered sees the written data, or that of a later write.
    "one port reads and another writes one word in one cycle", "The order is free. The read returns the old or the new word, whole, never a mix of lanes."
    "a write to a row with a pending write-back or scrub write-back", "The new data wins. If the write issues after the read that found the error and before its write-back lands (slice cycles *t* + 2 to *t* + 6 of the read), the write-back is cancelled. A later write overwrites it."
    "two reads of one row before its write-back lands", "Both responses carry the corrected word, two events are logged, and two write-backs store the same corrected word."
-   "a scrub read and a request on one bank", "The request goes first. A scrub read uses only a bank cycle that initialization, write-back and requests leave idle, so it never delays a request. A scrub write-back takes one bank cycle like any write-back and can delay a request by one cycle."
-   "an APB access during a core reset", "See Resets. It waits with ``apb_pready`` low, an access that the reset interrupts ends with ``apb_pslverr`` and no effect, and STATUS answers at once."
+   "a scrub read and a request on one bank", "The request goes first. A scrub read uses only a bank cycle that initialization, write-back and requests leave idle, so it never delays a request. A scrub write-back takes one bank cycle like any write-back, so consecutive ones can delay a request by up to 5 cycles."
+   "an APB access during a core reset", "See Resets. It waits with ``apb_pready`` low, an access that the reset interrupts ends with ``apb_pslverr`` and no effect, and STATUS is answered without waiting for the core."
    "a self-test and a real error at the same checker", "The real error is reported from the first decoder with its masks, and an uncorrectable lane raises ``fault``. A double error stays a double error. See Self-test."
    "events when the queue or the log is full", "Further events are lost and counted, ``fault`` is raised, and the kept records keep their order. See Event capacity."
-   "a SELFTEST arm and checks in flight", "The arm reaches the checker a few cycles after the APB write ends. A check in those cycles may or may not carry the test. Arm only when the checker is idle to test a chosen check."
+   "a SELFTEST arm and checks in flight", "The arm reaches the checker before the APB write ends. A check made while the write is in progress may or may not carry the test. Arm only when the checker is idle to test a chosen check."
    "SELFTEST written again while a checker is armed", "Every checker keeps its own arm, lane and bit, so several can be armed at once and a write that arms another checker leaves a pending test as it is. ``arm`` shows only the checker selected by the last write."
    "a FAULT clear and a new fault event in the same cycle", "The event wins, and the line is high again after the clear."
    "a LOG_POP and a record write in the same cycle", "Both take effect and LOG_COUNT changes by the sum, except when the log holds 256 records. The record is then lost and counted, and the pop still takes effect."
@@ -295,7 +303,8 @@ never hide a double error or make one look correctable.
 
 ``arm`` reads 1 from the write until the tested check's event has reached the
 FCU. A checker that sees no traffic stays armed and reports nothing. A core
-reset clears the arm, and a checker number of 28 or more arms nothing.
+reset clears the arm. A checker number of 28 or more arms nothing, and ``arm``
+then reads 0.
 
 Each of the 28 checkers keeps its own arm state, and takes the lane and bit
 when it is armed. Several checkers can be armed at once. ``arm`` reads the
@@ -309,8 +318,10 @@ Fault line
 ``fault`` rises when an event with ``ue_mask`` not zero or ``disagree`` = 1 is
 detected, or when an event is lost, and is high no later than 8 cycles after
 that event's detection cycle. It stays high until FAULT is written with bit 0
-set. FAULT bits 1 to 3 record the causes when the event is detected, whether
-or not it is logged.
+set. The line is low before the clearing write's transfer ends. An event
+detected before that transfer begins is cleared with it, and one detected
+during the transfer may raise the line again. FAULT bits 1 to 3 record the
+causes when the event is detected, whether or not it is logged.
 
 Event log
 ---------
@@ -362,7 +373,7 @@ A testbench that loses no event keeps within these numbers:
    "events detected in any *n* consecutive cycles, queue empty before", "at most 31 + *n*, less one for each LOG_DATA read in those cycles"
    "simple burst rule that meets the line above", "at most 30 events in any 32 consecutive cycles"
    "unread records in the log", "at most 256"
-   "sustained rate with the log drained continuously", "one event per drain time, about one in 140 cycles"
+   "sustained rate with the log drained continuously", "one event per drain time, about one in 225 cycles"
    "events in one cycle", "at most 28 (one per checker)"
 
 .. csv-table::
@@ -385,8 +396,9 @@ APB registers
 
 Registers are 32 bits at the byte offsets below. An access to any other offset,
 including one with ``paddr[1:0]`` not zero, ends with ``apb_pslverr`` = 1, reads
-zero and has no effect. Unlisted bits read 0 and ignore writes. A write to a
-read-only register is ignored without an error, and LOG_POP reads 0. Every
+zero and has no effect. It is answered in the ``pclk`` domain like STATUS,
+without waiting for the core. Unlisted bits read 0 and ignore writes. A write
+to a read-only register is ignored without an error, and LOG_POP reads 0. Every
 register except STATUS is in the core domain and is reached through the
 bridge.
 
@@ -395,7 +407,7 @@ bridge.
    :widths: 9, 13, 8, 13, 57
 
    "0x000", "ID", "RO", "0x4F434D01", "identification"
-   "0x004", "STATUS", "RO", "live", "[0] core_reset: the core is in reset or initializing. [1] pending: an access has been interrupted by a core reset since ``presetn`` last ended. Answered in the ``pclk`` domain without a core access."
+   "0x004", "STATUS", "RO", "live", "[0] core_reset: the core is in reset or initializing. [1] pending: an access has been interrupted by a core reset since ``presetn`` last ended. Answered in the ``pclk`` domain without a core access. STATUS and an access to an unlisted offset end after one wait state, and after up to three in an access that starts within 3 ``pclk`` cycles after ``presetn`` rises. ``core_reset`` is 1 in a read whose access phase starts 3 ``pclk`` cycles or more after ``rst_n`` falls and before initialization ends, and 0 in one that starts 3 ``pclk`` cycles or more after the ports open."
    "0x008", "FAULT", "RW", "0", "[0] fault line, [1] uncorrectable seen, [2] disagreement seen, [3] event lost. A write with bit 0 = 1 clears all four bits and LOST and drops the line. A write with bit 0 = 0 has no effect."
    "0x00C", "LOST", "RO", "0", "[15:0] lost events, saturating"
    "0x010", "LOG_COUNT", "RO", "0", "[8:0] unread records, 0 to 256"
@@ -417,7 +429,8 @@ transfers.
 With scrubbing enabled, each bank reads its next row (0 to 255, wrapping,
 starting at row 0 after a core reset) in an idle cycle once at least
 *interval* cycles have passed since its last scrub read. An interval of 0
-behaves as 1. A scrub read makes no response. It logs events with
+behaves as 1. A bank that is idle then reads exactly *interval* cycles after
+its previous scrub read. A scrub read makes no response. It logs events with
 ``scrub`` = 1 and writes back a single-bit error like a request read.
 
 The interval that a scrub read must keep is the one in force when the read is
@@ -441,7 +454,8 @@ Resets and initialization
    "``presetn``", "5 ``pclk`` cycles (25 ns)", "the APB slave, the pending mark and the bridge's handshake registers in both domains"
 
 Both clocks must run during either reset, because the flops use synchronous
-reset. Either reset is asserted asynchronously and released in any order.
+reset. ``pclk`` may stop between APB transfers while neither reset is
+asserted. Either reset is asserted asynchronously and released in any order.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -466,10 +480,12 @@ While the core is in reset, an APB access to a core register waits with
 initialization such an access may be served at once or wait until it ends.
 Either is correct. An access that was in progress when the core reset began
 is marked pending, and it ends after the core leaves reset with
-``apb_pslverr`` = 1, read data zero and no effect. STATUS is answered at once
-throughout, with ``core_reset`` = 1 until initialization ends. ``pending`` is
-set when an access is interrupted and stays set after that access has ended,
-until ``presetn``.
+``apb_pslverr`` = 1, read data zero and no effect. An access that the core had
+already performed when the reset reached the bridge ends normally, even after
+``rst_n`` has fallen. STATUS is answered throughout without waiting for the
+core, with the wait states and the ``core_reset`` timing that its row in APB
+registers gives. ``pending`` is set when an access is interrupted and stays
+set after that access has ended, until ``presetn``.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -570,7 +586,7 @@ the scrub read's pipeline.
 
 With scrubbing enabled, each bank makes its first scrub read right after
 initialization ends. Later scrub reads of an idle bank are spaced by the
-interval or the interval plus one cycle, in increasing row order. A bank is not
+interval, in increasing row order. A bank is not
 idle in a cycle with a write-back, nor while the oldest request targets it,
 even when that request is held by the output queue rule. The values of
 ``cfg_scrub_enable`` and ``cfg_scrub_interval`` in cycle *t* govern together

@@ -120,8 +120,8 @@ Top units
    "APB bridge", "APB4 slave in ``pclk``, request and acknowledge toggles through 2-flop synchronizers, register file in ``clk``"
    "reset and clock", "reset synchronizers, the core reset pipeline to the slices, initialization status"
 
-A port accepts a request only while its order queue has a free entry. Each
-order queue entry names the slice that owes the next response, and a port
+The crossbar grants a port's request only while the port's order queue has a
+free entry. Each order queue entry names the slice that owes the next response, and a port
 takes a response only from the slice at the head of its queue, and only when
 the head entry of that slice's response buffer is its own. The order queue
 entry and the response buffer entry are both freed, and ``rsp_credit`` sent,
@@ -200,9 +200,10 @@ register with the rest of the pipeline, so initialization never meets a
 write-back from before the reset.
 
 At the top, a read accepted at a NoC port in cycle *T* is in the port stage
-register at *T*\ +1, in the crossbar output register (slice cycle *t*) at
-*T*\ +2, at the slice port at *T*\ +8, in the top's response buffer at
-*T*\ +9, and valid at the NoC port at *T*\ +10.
+register at *T*\ +1, in the crossbar's request skid at *T*\ +2, in the
+crossbar output register (slice cycle *t*) at *T*\ +3, at the slice port at
+*T*\ +9, in the top's response buffer at *T*\ +10, and valid at the NoC port
+at *T*\ +11.
 
 Flow control across the slice boundary
 --------------------------------------
@@ -462,8 +463,8 @@ Clock tree
 ----------
 
 The clock trunks of each level, from the clock root to the last buffer level
-before the flops, are routed on M5 and above with a non-default rule of twice
-the width and spacing, and the leaves may use lower layers. The root of the
+before the flops, are routed on M5 and above, with a non-default rule of twice
+the spacing on M5, and the leaves may use lower layers. The root of the
 top's ``clk`` tree is its pin at the centre of the south edge. The trunk runs
 up the column on M5 to M7 to the junction, and branches there along the arm to
 the four slice clock pins, on the slices' port edges, and to the top's own
@@ -540,7 +541,7 @@ tightens the kit:
 - The SRAM macros' own cells take 1.144 late and 0.90 early, since a cell
   derate replaces the global one (see Budgets).
 - Transitions at most 90 ps on data and 60 ps at every clock pin; clock
-  trunks on M5 and above with twice the width and spacing.
+  trunks on M5 and above, with twice the spacing on M5.
 
 The late clock derate on hold costs delay cells: at the top, hold repair
 after the tree puts in about 4,400 of them where release 1.0 took 3,919, many
@@ -583,11 +584,17 @@ The queue absorbs a burst as long as, in every window of *n* consecutive
 cycles, no more than 31 + *n* events are detected, starting from an empty
 queue. Each APB read of LOG_DATA holds the single-port log macros for one
 cycle, in which no record is written, and lowers that bound by one. The log then holds 256 records until they are drained over APB. A drain
-of one record (four data reads and a pop) takes about 140 core cycles
-(estimate), so the sustained capacity is about one event in 140 cycles, or
-about 10 million events a second. Injecting errors into 1% of a sustained run
-would lose records after about 6,000 cycles, so error injection runs apart
-from the throughput run, in bursts within these limits. The rules that a
+of one record (four data reads and a pop) takes about 225 core cycles, since
+every register access through the bridge takes about 45 ``clk`` cycles (about
+six ``pclk`` cycles: the setup and access phases, the request toggle's
+synchronizer, the core access and the acknowledge's synchronizer). The
+sustained capacity is therefore about one event in 225 cycles, or about
+6 million events a second. Injecting errors into 1% of a sustained run of 2.4
+accesses a cycle, at about two records an error (three for a write, one for
+a read), gives about 0.05 events a cycle, eleven times the drain rate, and
+would lose records once the 256 records of the log are full, after about 6,000
+cycles, so error injection runs apart from the throughput run, in bursts
+within these limits. The rules that a
 testbench stays within are given in *Aegina-OCM interface*.
 
 Resets
@@ -622,7 +629,7 @@ below, which the RTL follows.
    :header: "Rule", "Reason"
    :widths: 50, 50
 
-   "An order queue entry is written when the port accepts the request and released when the response moves from the slice's response buffer into a port output entry. The buffer entry and its ``rsp_credit`` are freed at the same moment.", "One point of release keeps the order queue and the credits consistent."
+   "An order queue entry is written when the crossbar grants the request and released when the response moves from the slice's response buffer into a port output entry. The buffer entry and its ``rsp_credit`` are freed at the same moment.", "One point of release keeps the order queue and the credits consistent."
    "A port takes only the head entry of a slice's response buffer, and only when that entry is its own.", "This keeps the buffer a FIFO. The cost is back-pressure between ports on one slice, which the order model shows is not a deadlock."
    "The output queue holds at least as many entries as there are input slots.", "With fewer, an issue rule that counts the requests in the slots deadlocks with full slots."
    "A read issued in cycle *r* writes back in *r* + 5. A write issued in cycle *c* is stored at the end of *c*, and a read in *c* + 1 sees it. There is no bypass.", "This fixes the cancel window and the stall bound."

@@ -137,10 +137,11 @@ Order model
 
 ``model/order.m`` has two ports and two slices, every link, credit and
 ``rsp_ready`` step as a separate transition. Each port has its head-of-line
-request, its order queue and its output register. Each slice has its
-round-robin arbiter, request credits, input slots, in-order issue, one FIFO for
-responses in flight and queued, response credits and the top's response
-buffer.
+request, its order queue and its output register; the model's accept step,
+which writes the order queue entry, stands for the crossbar's grant. Each
+slice has its round-robin arbiter, request credits, input slots, in-order
+issue, one FIFO for responses in flight and queued, response credits and the
+top's response buffer.
 
 It checks that a response reaching the NoC is the oldest owed to its port and
 that no request is answered twice. It checks that every order queue entry

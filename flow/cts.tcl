@@ -4,8 +4,8 @@ read_stage place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # trunk rule
-# twice the width and spacing of each clock layer, as the grade asks, unless
-# a level names the layers that take the wider spacing alone
+# twice the width and spacing of each clock layer, unless a level names the
+# layers that take the wider spacing alone (both levels name M5)
 lassign [split $clock_layers -] low_layer high_layer
 set scale "*$::clock_trunk_scale"
 if {[info exists clock_rule_layers]} {

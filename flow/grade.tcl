@@ -17,9 +17,9 @@ if {[llength $macro_cells]} {
 set_max_transition 90 [current_design]
 set_max_transition -clock_path 60 [all_clocks]
 
-# The clock tree stage builds its trunks from these, on M5 up to the level's top layer with
-# twice the width and spacing. In a layout session the clock wires are estimated on M5, after
-# the kit's layer values, which the technology LEF lacks.
+# The clock tree stage builds its trunks from these, on M5 up to the level's top layer, with
+# a rule of twice the spacing on M5. In a layout session the clock wires are estimated on M5,
+# after the kit's layer values, which the technology LEF lacks.
 set ::clock_trunk_layer M5
 set ::clock_trunk_rule clock_trunk
 set ::clock_trunk_scale 2

@@ -18,7 +18,8 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # core grid
-# M5 and M6 as in the slices, M6 pairs in the free tracks between the bands;
+# M5 pairs at the band period (6.144 um), where the slices' M5 pairs repeat at
+# half of it (3.072 um); M6 pairs in the free tracks between the bands;
 # M7 crosses the slices' M6 supply pins; M8 and M9 carry only power, M9 at a
 # bump pitch of 50 um a rail. M7 to M9 have 0.4 ohm a square, so the upper
 # straps are wide: M8 at its largest width of 2 um with a strap of each rail
