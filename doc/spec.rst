@@ -566,7 +566,7 @@ Budgets
    "APB", "2.2 ns input and output delay", "5,000 - 2,200 - 25 = 2,775 ps remain inside"
    "``fault``", "350 ps output delay", "339 ps from the fault register in the FCU, in the column's north half, along the arm to the east edge"
    "slice ports", "400 ps input and output delay in ``func``, 5.6 ns in ``shift``", "Every slice port is registered on both sides, so the top's side, the wire along the arm, gets the larger share: 714 - 400 - 25 = 289 ps remain inside the slice, and 400 ps for up to about 320 um from the junction to the far end of a slice's port edge."
-   "size", "synthesized: slice 47,747 cells, top's own 77,269 (the sign-off's count, releases 1.0 and 1.1); placed and routed: 81,384 and 126,629 in release 1.0 (slice run J, top run 51), 84,138 and 128,188 in release 1.1 (slice run K, top run 55)", "Against estimates of 65,000 and 36,000 instances. The four slices and the top hold about 452,000 placed instances in release 1.0 (4 x 81,384 + 126,629) and 465,000 in release 1.1 (4 x 84,138 + 128,188), against the 296,000 estimated, taps, fillers and decaps left out. By the layout's own count of top run 51, the top's 126,629 are 79,053 cells of logic from synthesis (the 288-bit crossbar, response buffers and checkers, resized and restructured), 38,276 repair buffers (24,043 of them repeaters in the arm, 10,147 in the column and 4,086 in the port-stage rows), 4,908 hold cells (3,329 of them in the port-stage rows), 2,520 buffers at the NoC pins, 1,698 cells of the clock tree and 174 delay cells at the scan inputs. Top run 55 of release 1.1 has 79,020, 38,271 (23,344 in the arm), 6,576 hold cells (3,881 in the port-stage rows, 1,355 in the arm), 2,520, 1,627 (87 of them delaying the response port stage) and 174. The sign-off's size check, by its own count, passes at both levels against its ceilings of 130,000 and 72,000."
+   "size", "synthesized: slice 47,747 cells, top's own 77,269 (the sign-off's count, releases 1.0 and 1.1); placed and routed: 81,384 and 126,629 in release 1.0 (slice run J, top run 51), 84,138 and 127,872 in release 1.1 (slice run K, top run 56)", "Against estimates of 65,000 and 36,000 instances. The four slices and the top hold about 452,000 placed instances in release 1.0 (4 x 81,384 + 126,629) and 464,000 in release 1.1 (4 x 84,138 + 127,872), against the 296,000 estimated, taps, fillers and decaps left out. By the layout's own count of top run 51, the top's 126,629 are 79,053 cells of logic from synthesis (the 288-bit crossbar, response buffers and checkers, resized and restructured), 38,276 repair buffers (24,043 of them repeaters in the arm, 10,147 in the column and 4,086 in the port-stage rows), 4,908 hold cells (3,329 of them in the port-stage rows), 2,520 buffers at the NoC pins, 1,698 cells of the clock tree and 174 delay cells at the scan inputs. Top run 56 of release 1.1, counted by instance name on its final DEF, has 79,078, 38,106, 6,422 hold cells, 2,520, 1,572 (85 of them delaying the response port stage) and 174. The sign-off's size check, by its own count, passes at both levels against its ceilings of 130,000 and 72,000."
    "synthesis target", "90% of the period", "The spare time goes back into smaller cells. Synthesis at commit c203079 meets 714 ps with 87 ps to spare in the slice and 94 ps at the top, by its own estimate of the layout."
    "Vt", "SLVT at most 32% of instances", "LVT is the base, SLVT only from timing repair"
    "IR drop", "0.6% slice, 2.4% top", "see Power"
