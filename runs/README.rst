@@ -86,6 +86,8 @@ run, with the paths or report lines behind it, is in the file named in the first
    "release.rst, second candidate", "07fd032, clean clone", "slice", "make signoff, SIGNOFF PASS", "+6.6", "0", "+10.3", "", "0", "84,138", "11,374"
    "release.rst, second candidate", "07fd032, clean clone", "top", "make signoff, SIGNOFF FAIL on the port-register bound (36.5 against 35.7 ps)", "+6.9", "0", "+7.3", "", "0", "128,188", "20,891"
    "top_layout.rst, run 56", "133b1b4 (working build folder)", "top", "final, extracted", "+9.2", "0", "+7.1", "", "0", "127,872", "20,861"
+   "release.rst, release 1.1", "8807777, clean clone (slice run K, top run 56)", "slice", "make signoff, SIGNOFF PASS", "+6.6", "0", "+10.3", "", "0", "84,138", "11,374"
+   "release.rst, release 1.1", "8807777, clean clone (slice run K, top run 56)", "top", "make signoff, SIGNOFF PASS", "+14.6", "0", "+6.8", "", "0", "127,872", "20,861"
 
 Slack is the worst setup and hold slack over SS and FF where the stage is extracted. TNS is in ps.
 Cell area is in um2, without fill and taps. A blank field was not measured in that run.

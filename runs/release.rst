@@ -1,27 +1,132 @@
 Releases: the recorded ``make signoff`` runs
 ============================================
 
-Release 1.1 candidates: the corrected grade
--------------------------------------------
+Release 1.1
+-----------
 
-Release 1.1 puts the grade's 4% aging on every late delay, the launch clock included
-(design review row L12), and closes both levels again under it. Each candidate below is
-``make signoff THREADS=8`` from a fresh clone with an empty build folder on this machine
-(15 cores, 47 GB). **No candidate has given SIGNOFF PASS at both levels yet: release 1.1
-is not signed off.**
+Release 1.1 is commit 8807777. It puts the grade's 4% aging on every late delay, the
+launch clock included (design review row L12), and closes both levels again under it.
+A fresh clone of it, with an empty build folder, ran::
 
-The grade on the release 1.0 layouts, and on the second candidate's, at the worst path of
-each check (``scripts/read_timing.tcl`` for release 1.0's layouts on their final
-databases and extractions, the whole sign-off for the candidate):
+    make signoff THREADS=8
+
+from 19:55:48 to 21:53:35 (118 minutes, exit status 0) on a machine of 15 cores and 47 GB
+with the tool versions of ``tools/README.rst``. The sign-off runs took ``--record -j 8``,
+as the Makefile sets them. **SIGNOFF PASS at both levels.**
 
 .. csv-table::
-   :header: "Level, corner, mode, check", "Release 1.0, its grade", "Release 1.0 layouts, corrected grade", "Second candidate (07fd032), corrected grade, sign-off"
+   :header: "Step", "Finished", "Result"
+   :widths: 30, 10, 60
+
+   "synthesis of the slice", "19:55:54", "47,747 cells (the sign-off's count)"
+   "slice layout to GDS (slice run K)", "19:58:25", "final WNS +6.0 ps, hold +11.1 ps, 84,138 cells, 0 router violations"
+   "synthesis of the top", "19:58:36", "77,269 cells"
+   "top layout to GDS (top run 56)", "20:04:49", "final WNS +9.2 ps, hold +7.1 ps, 127,872 cells, 0 router violations"
+   "whole sign-off of the slice", "20:19:16", "SIGNOFF PASS, 28 checks"
+   "whole sign-off of the top", "21:46:07", "SIGNOFF PASS, 29 checks, levels included"
+   "own checks, planted faults, hand-off views, grade reports", "21:53:35", "every own check passes, every planted fault caught"
+
+The two verdicts and the top's port-register item, from the run's log and the top's
+report::
+
+    SIGNOFF PASS ocm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ocm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    port_skew/func/SS/clk: 0.026966 ns (at most 0.0357), u_response.g_port[2].g_entry[1].data[110]$_DFF_P_/CLK at 0.5307, mean 0.5037; 0 of 3661 port registers over
+
+The sign-off's figures of this run (``runs/signoff.csv``, written by ``--record``):
+
+.. csv-table::
+   :header: "Figure", "Slice", "Top"
+   :widths: 30, 30, 40
+
+   "setup, worst of every mode and corner", "+6.6 ps at SS, ``req_valid`` into the input stage's clock gate", "+14.6 ps at SS, ``g_port[3].u_port_stage.input_valid`` to its held entry"
+   "hold, worst of every mode and corner", "+10.3 ps at FF, ``scan_in[8]`` into ``u_input``", "+6.8 ps at FF, inside the FCU's event queue (scan input)"
+   "port registers after the mean clock arrival", "at most 8.6 ps (FF)", "27.0 ps at SS, 19.5 ps at TT, 15.3 ps at FF (at most 35.7 ps)"
+   "static IR drop", "0.386% VDD, 0.556% VSS", "1.248% VDD, 1.848% VSS, with the slices' current"
+   "power (workload run, TT)", "134.39 mW", "634.22 mW, the four slices included"
+   "bench", "idle read latency 6, 999 accesses per 1,000 cycles", "idle read latency 11, 2,608 accesses per 1,000 cycles, one port alone 1,000"
+   "coverage, lines and branches", "100% and 100%", "99.6% and 97.9%"
+   "mutants caught, all and control", "29 of 30, 19 of 20", "30 of 30, 18 of 20"
+   "router violations, DRC on the drawn windows", "0, 0 (84 of 420 windows)", "0, 0 (463 of 2,312 windows)"
+
+The slice's final DEF is slice run K's byte for byte (the sum recorded for the second
+candidate below). The top's final stage reads run 56's figures (final WNS +9.2 ps, hold
++7.1 ps, 127,872 cells); the working build folder recorded no sum of run 56's DEF. A
+clean clone of commit 4d0258e, which differs from 8807777 in documents and comments
+alone, gave both final DEFs byte for byte earlier the same evening; its slice sign-off
+gave SIGNOFF PASS with every figure equal but the simulator's run time, and it was stopped in the top's sign-off to
+start this run. The project's own checks in this run, excerpts of its log::
+
+    PASS trunk_layers  8567.7 um of trunk wire, 272.7 um below M5, 0.0 um of it beyond 1.5 um of a pin (0 shapes)
+    PASS trunk_layers  21972.6 um of trunk wire, 845.9 um below M5, 0.0 um of it beyond 1.5 um of a pin (0 shapes)
+    PASS m6_tracks     0 shapes on 1472 reserved M6 tracks in 46 bands (138 M6 blockages), 133404 nets and all pins read
+    PASS clock_slew    SS func: worst 53.5 ps at clkbuf_0__11044_/A (buffer) (at most 60), 0 pins over, 0 untimed
+    PASS clock_slew    SS func: worst 56.9 ps at clkbuf_0__026277__copy2/A (buffer) (at most 60), 0 pins over, 0 untimed
+    PASS skew_clk      SS: 33.0 ps over 12579 sinks, 247.0 at g_bank[1].u_bank.read_q[155]$_DFFE_PP_/CLK to 280.0 at u_output_queue.g_entry[11].stored[274]$_DFF_P_/CLK (at most 60)
+    PASS skew_clk      SS: 45.1 ps over 75184 sinks, 483.3 at u_slice1/g_bank[1].u_bank.read_q[155]$_DFFE_PP_/CLK to 528.4 at u_response.g_port[2].g_entry[1].data[110]$_DFF_P_/CLK (at most 120)
+    PASS insertion_clk SS: 528.4 ps at u_response.g_port[2].g_entry[1].data[110]$_DFF_P_/CLK (at most 650)
+    PASS flat_setup_ss_func worst 8.0 ps
+    PASS flat_hold_ff_func  worst 7.1 ps
+    PASS flat_hold_ff_shift worst 7.1 ps
+    PASS scan-shift on ocm_slice ocm_top
+    PASS reset_x       ocm_top: no control output unknown in 600 clk cycles after each reset (rst_n 40 clk, presetn 5 pclk)
+    PASS ir_split      ocm_slice 0.556% (at most 0.6%) from build/signoff/ocm_slice/report.json
+    PASS ir_split      ocm_top 1.848% (at most 2.4%) from build/signoff/ocm_top/report.json
+    PASS ir_split      sum 2.404% (at most 3.0%)
+    PASS port_stage    61.14% of 6853 um2 of rows (at most 70% before hold repair), 25079 cells, x 278.784 to 395.136, y 0.540 to 60.576
+    PASS vt_mix        SLVT 7.87% of 84138 cells (at most 32%): SLVT 6623, LVT 77496, RVT 19, unknown 0, 6544 physical-only left out
+    PASS vt_mix        SLVT 17.10% of 127872 cells (at most 32%): SLVT 21869, LVT 105862, RVT 141, unknown 0, 7375 physical-only left out
+    PASS checks on ocm_slice ocm_top
+    PASS lec-layout on ocm_slice ocm_top
+    PASS check-faults: every planted fault was caught
+    PASS grade-reports: build/handoff/timing
+
+The scan shift ran all 68 chains (10 in the slice alone, 58 at the top; the longest 1,463
+flops), the four-state reset ran at both levels, clock-pin slew at SS, TT and FF in both
+modes, skew and insertion at SS, TT and FF, and flat timing at SS and FF in both modes
+(SS hold +20.3 ps, FF setup +165.0 ps). The flat hold at FF, +0.8 ps on the second
+candidate's top run 55, reads +7.1 ps on run 56.
+
+The grade on the release 1.0 layouts and on release 1.1's, at the worst path of each
+check (``scripts/read_timing.tcl`` for release 1.0's layouts on their final databases
+and extractions, the whole sign-off for release 1.1):
+
+.. csv-table::
+   :header: "Level, corner, mode, check", "Release 1.0, its grade", "Release 1.0 layouts, corrected grade", "Release 1.1 (8807777), corrected grade, sign-off"
    :widths: 25, 18, 22, 25
 
-   "top, SS, func, setup", "+9.8 ps", "-11.4 ps, TNS -117 ps", "+6.9 ps"
-   "top, FF, func, hold", "+7.7 ps", "+1.4 ps", "+7.3 ps"
+   "top, SS, func, setup", "+9.8 ps", "-11.4 ps, TNS -117 ps", "+14.6 ps"
+   "top, FF, func, hold", "+7.7 ps", "+1.4 ps", "+6.8 ps"
    "slice, SS, func, setup", "+16.4 ps", "+6.3 ps", "+6.6 ps"
    "slice, FF, func, hold", "+11.6 ps", "+7.3 ps", "+10.3 ps"
+
+The slice's views are written twice in a clean run: the view stage lists the final
+extraction among its inputs only where that file exists when make starts, so the
+hand-off step's own make call finds a changed input list and writes them again from the
+same database and extraction. The top was built and signed off against the first
+writing; the second was not compared with it.
+
+The final files had these MD5 sums:
+
+.. csv-table::
+   :header: "File", "MD5"
+   :widths: 40, 40
+
+   "build/ocm_slice/layout/final.def", "01de5e9fbe2c8198b27021882e9f9ed6"
+   "build/ocm_slice/layout/final.gds", "61b9603cd79269d33d3f77711797124b"
+   "build/ocm_slice/layout/final.v", "0d44c6dba4c7fdbfb6171f6af6d38e2a"
+   "build/ocm_top/layout/final.def", "edab4afb24e89da27b7e77e82beb92ea"
+   "build/ocm_top/layout/final.gds", "1267ef28844fce0d58d1c77065633b14"
+   "build/ocm_top/layout/final.v", "4a9f258f4f0965daadb11aec7e22b913"
+
+The GDS files' sums differ from run to run on equal DEFs (the slice's was b2715b8b... in
+the second candidate's run, 841c6134... in the 4d0258e clone's and 61b9603c... here).
+
+Release 1.1 candidates
+----------------------
+
+Each candidate below is ``make signoff THREADS=8`` from a fresh clone with an empty build
+folder on a machine of 15 cores and 47 GB. Neither gave SIGNOFF PASS at both levels.
 
 First candidate, commit 294418e
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,10 +220,11 @@ The fix and what is left
 Commit 133b1b4 aims the response port stage's branch at 16 ps after the mean instead of
 24 ps (``runs/top_layout.rst``, run 56: the latest branch register 32.7 ps after the tree's
 mean in the tree stage's estimate, against 38.3 ps in run 55, final WNS +9.2 ps, hold +7.1
-ps, 0 router violations). The sign-off's slack, clocks and IR checks alone on run 56 in the working build folder:
-slack passed (setup +14.6 ps at SS, hold +6.8 ps at FF), IR passed (1.20% on VDD, 1.64% on
-VSS). Its clocks check passed: the port-register bound reads 27.0 ps at SS against 35.7 ps, 0 of 3,661 over. A run of three checks ends SIGNOFF PARTIAL and signs nothing off. No clean-checkout ``make signoff`` of a commit with
-the fix has run: release 1.1 is not signed off.
+ps, 0 router violations). The sign-off's slack, clocks and IR checks alone on run 56 in
+the working build folder passed (setup +14.6 ps at SS, hold +6.8 ps at FF; 1.20% on VDD,
+1.64% on VSS; port registers 27.0 ps after the mean at SS); a run of three checks ends
+SIGNOFF PARTIAL. The release run above is the whole ``make signoff`` of a commit with the
+fix.
 
 Release 1.0
 -----------

@@ -18,16 +18,16 @@ ocm_top,bench_idle_read_latency,11
 ocm_top,bench_stream_accesses_per_kcycle,1000
 ocm_top,bench_workload_end_ns,2604
 ocm_top,bench_workload_start_ns,462
-ocm_top,cell_area_um2,20891.4
+ocm_top,cell_area_um2,20860.9
 ocm_top,core_area_um2,222613
 ocm_top,die_area_um2,223655
 ocm_top,excepted_endpoints,984
 ocm_top,exceptions,18
-ocm_top,hold_slack_ns,0.007316
+ocm_top,hold_slack_ns,0.006831
 ocm_top,max_delays_ns,2.142
 ocm_top,period_ns,0.714
-ocm_top,power_mw,634.375
-ocm_top,setup_slack_ns,0.00686
+ocm_top,power_mw,634.224
+ocm_top,setup_slack_ns,0.014638
 ocm_top,synth_cells,77269
 ocm_top,timed_endpoints,105308
-ocm_top,wire_length_um,1.71121e+06
+ocm_top,wire_length_um,1.71887e+06
