@@ -40,12 +40,12 @@ last column names the run or check that covers it, or says that none does.
    "L4", "SELFTEST written again while a checker is armed: several checkers may be armed at once, and ``arm`` then shows only the newly selected one.", "low", "The interface states that arms are kept per checker and that software waits for ``arm`` = 0 before it selects another checker.", "listed, no test"
    "L5", "Responses are not checked again inside the block after the bank checker, so a fault in the output queue, response buffers or port output registers is not logged.", "low", "None. The initiator's own decode covers that path.", "listed, no test"
    "L6", "A port holding ``rsp_ready`` low stalls other ports' traffic through the shared response buffer of each slice whose head entry it owns.", "low", "None. It is not a deadlock, and the interface states it.", "order model, ``ocm_top_tb`` backpressure"
-   "L7", "The top's own logic synthesizes to 70,295 cells (commit c203079) against 36,000 planned, close to the limit of 72,000. Its cells set the spine, and the die is 592.3 x 352.7 um, 1.68:1 (top run 8) against 2:1.", "medium", "Revision 2 of the top floorplan sets the column's width from the NoC pins and the arm's height from the wires that leave the junction, not from the top's cell area: the die is 673.9 x 331.9 um, 2.03:1 and 223,655 um\ :sup:`2` (specification, Sizes). The top's own logic synthesizes to 77,269 cells at release 1.0 and places and routes to 126,629 (top run 51), and the sign-off's size check passes by its own count.", "own floorplan check (outline and area) and the whole top sign-off of release 1.0 and of release 1.1; closed, with no row in the pending list"
+   "L7", "The top's own logic synthesizes to 70,295 cells (commit c203079) against 36,000 planned, close to the limit of 72,000. Its cells set the spine, and the die is 592.3 x 352.7 um, 1.68:1 (top run 8) against 2:1.", "medium", "Revision 2 of the top floorplan sets the column's width from the NoC pins and the arm's height from the wires that leave the junction, not from the top's cell area: the die is 673.9 x 331.9 um, 2.03:1 and 223,655 um\ :sup:`2` (specification, Sizes). The top's own logic synthesizes to 77,269 cells at releases 1.0 and 1.1 and places and routes to 126,629 in release 1.0 (top run 51) and 127,872 in release 1.1 (top run 56), and the sign-off's size check passes by its own count.", "own floorplan check (outline and area) and the whole top sign-off of release 1.0 and of release 1.1; closed, with no row in the pending list"
    "L8", "One SCRUB write that both enables scrubbing and lengthens the interval: a bank that was due under the old interval reads once at once, because the enable reached the issue logic a cycle before the due flag had been compared with the new interval (top bench, a read 1,169 cycles after the bank's previous one at an interval of 8,200, and 520 cycles at 65,535). The specification asks for at least the interval.", "low", "The scrubber registers the enable with the interval compare in its due flag, so that both fields of a write apply from the same cycle, two cycles after the slice port. The rule for a change of setting is stated with the SCRUB register.", "``ocm_slice_tb`` scrub_interval and the setting check on every scrub event, ``ocm_top_tb`` scrub (every order of SCRUB writes); closed"
    "L9", "Each NoC port climbs 140 um over a south slice on M7 alone, where no repeater can stand. From a BUFx6f the climbs reach about 140 ps of slew at SS and 187 ps at FF against 90 ps (top run 19), and two climbs that swap places can only cross at their ends.", "medium", "Revision 2 of the top floorplan: the NoC pins stand under the column and the port registers beside them, so no signal net runs over a slice.", "top run 51 of release 1.0 (no data slew miss after the stage after routing) and the electrical check of its whole sign-off"
    "L10", "The top's supply grid was drawn from the plan and first analysed in the sign-off of top run 19: 13.4% on VDD and 16.3% on VSS at the slices, 2 to 4% in the spine and up to 7.8% in the south margin, against 2.4%. Most of the slices' figure comes from the analysis feeding each slice's current in at the middle of its pin rectangles, one line down the slice's middle.", "high", "The slice's supply pins are described in pieces of one band period and the top's M8 and M9 straps are 2.5 times as wide; the project's drop probe on run 19's layout then reads 1.87% on VDD and 3.06% on VSS, the rest at a clock buffer cluster beside the centre channel (runs/top_power.rst). The sign-off of top run 29 reads 2.21% on VDD and 1.95% on VSS.", "closed"
    "L11", "The wide clock gates of the response path and crossbar drive registers along the whole spine, so their trunks run up to 160 um at the least width on M5 to M7. They cause the clock slew (192 ps), the skew across levels (176 ps) and the hold misses at FF (-80.8 ps) of top run 19. A 50 um bound between tree cells doubled the trunk nets and the route no longer closed (runs 22 and 23).", "high", "The layout copies each such gate for every group of its registers at most 100 um apart (``flow/clock_gate_split.tcl``). Top run 35: the whole sign-off finds no clock pin over the slew limit and passes its clocks check, the skew across the levels is 55.7 ps at SS, and one hold miss of -5.7 ps is left, at a NoC input. The project's stricter clock slew check still reads 65.4 ps at SS at a pclk tree buffer and leaf buffers.", "closed"
-   "L12", "The grade derated late data delays by 1.092 but late clock delays by 1.05 alone, so the launch clock beyond the common point carried no aging, where the requirements ask for the 4% on all cell and net delays of a setup check. Release 1.0 was signed off under it. On its final databases and parasitics, with the grade line corrected alone: top setup at SS -11.4 ps (TNS -117 ps, from ``noc0_rsp_ready`` into ``u_response.g_port[0].group_read_select[0]``, input delay counted from a reference clocked at 582 ps and the select clocked at 480 ps), top hold at FF +1.4 ps, slice setup at SS +6.3 ps and slice hold at FF +7.3 ps.", "high", "The grade derates every late cell and net delay by 1.092, clock and data alike, and keeps the timer's late clock derate on the capture clock of hold checks (specification, Grade). Every layout stage takes the grade as an input. The response port stage is clocked after the mean arrival, 16 ps at the aim, within the sign-off's 35.7 ps for port registers (specification, Clock tree), and the top's placement density is held to 60% for the hold cells that the grade adds at the arm's ends.", "the second release 1.1 candidate (07fd032): both whole sign-offs under the corrected grade pass their slack checks (slice +6.6 / +10.3 ps, top +6.9 / +7.3 ps), the flat timing at SS and FF in both modes and the grade reports pass; the top's sign-off fails the port-register bound by 0.8 ps, whose fix (133b1b4) has not had a whole run (``runs/release.rst``); open"
+   "L12", "The grade derated late data delays by 1.092 but late clock delays by 1.05 alone, so the launch clock beyond the common point carried no aging, where the requirements ask for the 4% on all cell and net delays of a setup check. Release 1.0 was signed off under it. On its final databases and parasitics, with the grade line corrected alone: top setup at SS -11.4 ps (TNS -117 ps, from ``noc0_rsp_ready`` into ``u_response.g_port[0].group_read_select[0]``, input delay counted from a reference clocked at 582 ps and the select clocked at 480 ps), top hold at FF +1.4 ps, slice setup at SS +6.3 ps and slice hold at FF +7.3 ps.", "high", "The grade derates every late cell and net delay by 1.092, clock and data alike, and keeps the timer's late clock derate on the capture clock of hold checks (specification, Grade). Every layout stage takes the grade as an input. The response port stage is clocked after the mean arrival, 16 ps at the aim, within the sign-off's 35.7 ps for port registers (specification, Clock tree), and the top's placement density is held to 60% for the hold cells that the grade adds at the arm's ends.", "the release 1.1 run (8807777, clean-clone ``make signoff``): SIGNOFF PASS at both levels under the corrected grade (slice setup +6.6 ps, hold +10.3 ps; top setup +14.6 ps, hold +6.8 ps; port registers 27.0 ps after the mean at SS against 35.7 ps), flat timing at SS and FF in both modes (+8.0 ps setup, +7.1 ps hold) and the grade reports (``runs/release.rst``); closed"
    "V1", "With the crossbar spread along the arm, the path from a port's skid up the 165 um column, through the arbiter, the select fanout and 300 um of arm to the far lane's output register takes 680 to 810 ps, so the column needs a stage. A stage of one register with a registered ready lets each port send only every other cycle, 0.5 requests a cycle and 2.0 over four ports. In the RTL the grant also returned down the column within its cycle, to the port stage's head and skid selects, its 302-bit head load select and ``req_ready``, which crosses the column twice in about 600 to 700 ps at SS with the derate.", "medium", "The crossbar, response buffers, response muxes and order queues stand at the junction of column and arm, and the arm carries the slices' words as buffered wire. Each port's head climbs into a two-entry request skid at the crossbar (``ocm_request_skid``) with a registered ready, so the grant stays at the junction and only that ready goes back to the port stage. The request path gains a cycle, an idle read latency of 11 against 12.", "``ocm_top_tb`` workload (2,608 per 1,000 cycles), latency (``idle_read_latency`` 11, and one port streaming alone at 1,000 per 1,000 cycles, where a one-entry stage with a registered ready gives 502, and the sustained rate falls to 1,818), run record *Top RTL for floorplan revision 2*"
    "V2", "The port stage's ``req_ready`` and the response path's ``rsp_valid`` are registers reset by the synchronized core reset. In the first cycle in which that reset is active they still show the cycle before, so a request offered then is taken and cleared with the input register, and a response can be handed over while the logic behind the port is in reset.", "medium", "Both registers take the reset synchronizer's output, one cycle ahead of the core reset, as their synchronous reset. The interface states that they are low from the third ``clk`` edge after ``rst_n`` falls and that no transfer takes place from the fourth.", "``ocm_top_tb``: every reset of every run fails on a transfer from the fourth edge until the ports open, and reset_core resets four times while a port streams and every port keeps a request offered with ``rsp_ready`` high. Before the fix: port 0 request taken at cycle 398, clk edge 4 after rst_n fell."
    "V3", "The first pass's NoC input hold of -5.7 ps at FF had a 140 um M7 climb in its path (about 25 to 35 ps at FF). With the port registers beside the pins that wire is gone and the port stage gets no earlier clock, so about 1,290 input registers miss hold at FF by about 30 to 40 ps, in the column's densest rows.", "medium", "About three delay cells per input (about 4,000 cells) are budgeted in the port-stage rows, and hold repair uses delay cells at the inputs.", "top hold at FF in both modes in the sign-off and in the flat timing, and the port-stage row utilization in the floorplan check. Top run 51 of release 1.0: hold repair after the tree put in 3,930 hold cells, the flat timing reads hold +7.7 ps at FF in both modes, the port-stage rows are 61.7% filled, and the whole top sign-off passes its slack check (hold +7.3 ps at FF)."

@@ -11,8 +11,9 @@ The SoC connects four NoC ports from its safety-domain NoC, an APB4 slave, the
 fault line to its safety manager, two clocks, two resets and the scan chains.
 The behaviour at these ports is defined in *Aegina-OCM interface*.
 
-The block is not signed off yet. The README of the project lists the open
-items, and every view described here is rebuilt by make from the checkout.
+Release 1.1 of the block is signed off at both levels under the project's
+grade (the README of the project gives its commit and lists the open items),
+and every view described here is rebuilt by make from the checkout.
 
 Pin map
 -------
@@ -75,10 +76,10 @@ the trunk runs up the column on M5 and above. The insertion delay from the
 ``clk`` pin to any flop is at most 650 ps, and the Liberty view of each corner
 gives the value of the built tree. The tree of release 1.0 reaches 564.0 ps
 at SS at its latest flop (own check on top run 51), and the sign-off's mean
-clock arrival there is 522.8 ps. The tree of the second release 1.1
-candidate (top run 55) reaches 534.5 ps, and the mean clock arrival that the
-sign-off's bound on port registers counts from is 501.9 ps there. The response port stage is
-clocked after that mean by design (*Aegina-OCM specification*, Clock tree). ``pclk`` enters on the east edge beside the APB
+clock arrival there is 522.8 ps. The tree of release 1.1 (top run 56)
+reaches 528.4 ps, and the mean clock arrival that the sign-off's bound on port
+registers counts from is 503.7 ps there. The response port stage is clocked
+after that mean by design (*Aegina-OCM specification*, Clock tree). ``pclk`` enters on the east edge beside the APB
 bridge.
 
 .. csv-table::
@@ -135,7 +136,7 @@ per 256x128, 2 mW per 256x32 and 3 mW per 256x64, 198 mW for the 50 macros
 (estimates from the typical-only macro views). The sign-off takes the power of
 the logic from the activity of the sustained workload run: 134.75 mW a slice
 and 633.9 mW for the block, the four slices included (release 1.0), and
-134.39 mW and 634.38 mW for the second release 1.1 candidate.
+134.39 mW and 634.22 mW for release 1.1.
 
 .. csv-table::
    :header: "Level", "Share", "Static IR drop", "Run"
@@ -143,10 +144,11 @@ and 633.9 mW for the block, the four slices included (release 1.0), and
 
    "``ocm_slice``", "0.6%", "0.428% ``VDD``, 0.382% ``VSS``", "whole sign-off of slice run J, release 1.0"
    "``ocm_top``", "2.4%", "1.228% ``VDD``, 1.901% ``VSS``, with the slices' current", "whole sign-off of top run 51, release 1.0"
-   "``ocm_slice``", "0.6%", "0.386% ``VDD``, 0.556% ``VSS``", "whole sign-off of slice run K, second release 1.1 candidate"
-   "``ocm_top``", "2.4%", "1.248% ``VDD``, 1.867% ``VSS``, with the slices' current", "whole sign-off of top run 55, second release 1.1 candidate"
+   "``ocm_slice``", "0.6%", "0.386% ``VDD``, 0.556% ``VSS``", "whole sign-off of slice run K, release 1.1"
+   "``ocm_top``", "2.4%", "1.248% ``VDD``, 1.848% ``VSS``, with the slices' current", "whole sign-off of top run 56, release 1.1"
 
-The sum of the worst shares is 2.329% (the project's IR split check).
+The sum of the worst shares is 2.329% in release 1.0 and 2.404% in release 1.1 (the
+project's IR split check).
 
 Scan
 ----

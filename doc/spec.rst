@@ -544,9 +544,9 @@ tightens the kit:
   trunks on M5 and above, with twice the spacing on M5.
 
 The late clock derate on hold costs delay cells: at the top, hold repair
-after the tree puts in about 4,400 of them where release 1.0 took 3,919, many
-at the arm's ends beside the column, whose placement density is therefore
-held to 60%.
+after the tree puts in 5,128 of them in release 1.1 (top run 56) where
+release 1.0 took 3,919, many at the arm's ends beside the column, whose
+placement density is therefore held to 60%.
 
 Budgets
 -------

@@ -296,11 +296,11 @@ whose database is missing fails the target.
 Runs on the final layouts
 -------------------------
 
-The final layouts of release 1.0 are slice run J and top run 51, built by ``make signoff
-THREADS=8`` from a clean clone of the release commit. The second release 1.1 candidate
-(commit 07fd032) ran the same command on slice run K and top run 55 under the corrected
-grade; every step below passed there, and the top's whole sign-off failed one item of its
-clocks check (``runs/release.rst``). That one command ran, on them: the whole
+The final layouts of release 1.1 are slice run K and top run 56, built under the
+corrected grade by ``make signoff THREADS=8`` from a clean clone of the release commit
+(8807777); every step below passed there, with SIGNOFF PASS at both levels. Release 1.0's
+final layouts, slice run J and top run 51, were built and passed the same way under the
+grade that it had (``runs/release.rst``). That one command ran, on them: the whole
 sign-off of each level (gate-level simulation of the bench on the synthesized and routed
 netlists, equivalence, coverage and mutants included), the scan shift simulation through
 all 68 chains, the four-state reset simulation, flat timing across the levels at SS and

@@ -22,18 +22,13 @@ runs over a slice.
 
 ## Status
 
-**Release 1.1 is not signed off.** Its latest candidate, commit 07fd032, ran `make signoff
-THREADS=8` from a clean clone: it rebuilt both levels from the RTL to GDS (slice run K, top
-run 55), ran the whole sign-off of each level with `--record`, the project's own checks and
-their planted faults, and built the hand-off views and grade reports (`runs/release.rst`).
-The slice gives **SIGNOFF PASS** (28 checks). The top gives **SIGNOFF FAIL** on one item of
-its clocks check, the sign-off's bound on port registers: the response port stage's latest
-registers stood 36.5 ps after the mean clock arrival at SS against 35.7 ps (9 of 3,661 port
-registers over); its other 28 checks passed, among them slack (setup +6.9 ps at SS, hold
-+7.3 ps at FF), IR drop, DRC, LVS, levels and mutants. Every own check passed. The fix
-(commit 133b1b4) aims the response port stage at 16 ps after the mean instead of 24 ps;
-top run 56, built with it in the working build folder, reads +9.2 ps of setup and +7.1 ps of hold in the flow, and the sign-off's slack and IR checks alone pass on it (setup +14.6 ps at SS, hold +6.8 ps at FF; drop 1.20% on VDD, 1.64% on VSS). Its clocks check passes too: the port registers stand at most 27.0 ps after the mean at SS, against 35.7 ps. That run of three checks ends SIGNOFF PARTIAL and signs nothing off. The clean-checkout `make signoff` of a release 1.1 commit that gives SIGNOFF PASS at both
-levels is still to be run; `signoff/pending` stays empty, so that run judges every check.
+**Release 1.1 is commit 8807777, signed off.** A clean clone of it ran `make signoff
+THREADS=8` (118 minutes, exit status 0): it rebuilt both levels from the RTL to GDS (slice
+run K, top run 56), ran the whole sign-off of each level with `--record`, the project's
+own checks and their planted faults, and built the hand-off views and grade reports
+(`runs/release.rst`). Both levels give **SIGNOFF PASS** (the slice 28 checks, the top 29,
+levels included) under the corrected grade, and every own check passes. `signoff/pending`
+is empty, so that run judged every check.
 
 Release 1.0 is commit dde2130, signed off under the grade that it had (`runs/release.rst`).
 
@@ -51,11 +46,15 @@ What changed since release 1.0 (commit dde2130; every change below is in a later
   keep room for the hold cells that the corrected grade adds (top runs 52 to 54).
 - The top's trunk cells keep 3 um from the log macros' sides, where the first release
   candidate's sign-off found 2.71% of drop on VSS (top run 55).
+- The interface and the specification state the order queue's grant, the 23 requests that
+  a port takes with `rsp_ready` low, the top's read pipeline to *T*+11, the drain time of
+  a log record (about 225 cycles), the clock trunk rule as built and the APB, reset,
+  fault-line and scrub details that they had left open.
 - The README's picture is the routed top; the specification's size row and review row L7
   give the released cell counts.
 
-Figures come from the second release 1.1 candidate's run (commit 07fd032, slice run K, top
-run 55) unless the last column names another; they are recorded in `runs/` and in
+Figures come from the release 1.1 run (commit 8807777, slice run K, top run 56) unless the
+last column names another; they are recorded in `runs/release.rst` and in
 `runs/signoff.csv`.
 
 **RTL freeze**: the RTL was frozen at commit cbc8b00, and release 1.1 changes none of it.
@@ -67,60 +66,64 @@ the early reset of the NoC handshake registers (review rows V1 and V2,
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sustained accesses, four ports, uniform addresses | at least 2,400 per 1,000 cycles | 2,608 | top sign-off bench (second candidate) |
-| idle read latency, top | at most 12 cycles | 11 | top sign-off bench (second candidate) |
-| one port alone, requests to consecutive words | about one a cycle | 1,000 per 1,000 cycles | top sign-off bench (second candidate) |
-| idle read latency, slice | at most 6 cycles | 6 | slice sign-off bench (second candidate) |
-| mutants caught, slice bench | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | slice sign-off mutants (second candidate) |
-| mutants caught, top bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | top sign-off mutants (second candidate) |
-| coverage, lines and branches | 90% at each level | slice 100% and 100%, top 99.6% and 97.9% | sign-off coverage (second candidate) |
-| slice setup and hold, every mode at SS, TT and FF, corrected grade | at least 0 | setup +6.6 ps, hold +10.3 ps | slice sign-off (second candidate) |
-| top setup and hold, sign-off, corrected grade | at least 0 | setup +6.9 ps at SS, hold +7.3 ps at FF, both modes | top sign-off (second candidate) |
-| top setup and hold, flat across the levels, corrected grade | at least 0 | setup +7.1 ps at SS, hold +0.8 ps at FF, both modes | own flat timing (second candidate) |
-| port registers' clock, sign-off bound | within 35.7 ps of the mean arrival | **36.5 ps at SS, 9 of 3,661 over: fails**; 27.5 ps at TT, 21.7 ps at FF | top sign-off, clocks (second candidate) |
-| router violations, unrouted nets | none | 0 and 0 at both levels | slice run K, top run 55, both sign-offs |
-| data slew | 90 ps | no pin over at either level, in the sign-off and in the flow's final extraction | both sign-offs' electrical checks; final stage of top run 55 |
-| clock-pin slew, every tree pin | 60 ps | slice 53.5 ps, top 57.6 ps at SS (all corners and modes) | own check (second candidate) |
-| skew, insertion | 60 ps in a slice, 120 ps across the levels, 650 ps | slice 33.0 ps; across the levels 54.1 ps; insertion 534.5 ps at SS | own check (second candidate) |
-| static IR drop | 3% in all, 0.6% in a slice, 2.4% at the top | slice 0.39% VDD, 0.56% VSS; top 1.25% VDD, 1.87% VSS with the slices' current; split 0.556% + 1.867% = 2.423% | both sign-offs and the own IR split (second candidate) |
-| power | | slice 134.39 mW; top 634.38 mW, the four slices included (the SRAMs' power is an estimate) | both sign-offs (second candidate) |
-| outline and area | slice 38,300 to 40,000 um2 at 2:1; top 1.9 to 2.1:1, at most 225,000 um2 | slice 278.2 x 140.3 um, 39,020 um2, 63.0%; top 673.9 x 331.9 um, 2.03:1, 223,655 um2 | own floorplan check (second candidate) |
-| port-stage rows | room for the input hold cells | 61.1% filled before hold repair (4,407 hold cells at the tree) | own floorplan check (second candidate) |
-| SLVT share | at most 32% of instances | slice 7.9%, top 16.8% | own Vt check (second candidate) |
-| reserved M6 tracks empty | no wire or via | none on 736 tracks (slice) and 1,472 (top, whole die width) | own check (second candidate) |
-| clock trunks on M5 and above, pin access aside | all | below M5 beyond 1.5 um of a pin: 0.0 um at both levels | own check (second candidate) |
-| scan chains | at most about 1,500 flops, every chain shifts | slice 1,257, top 1,463; 68 of 68 chains shift | own checks (second candidate) |
+| sustained accesses, four ports, uniform addresses | at least 2,400 per 1,000 cycles | 2,608 | top sign-off bench |
+| idle read latency, top | at most 12 cycles | 11 | top sign-off bench |
+| one port alone, requests to consecutive words | about one a cycle | 1,000 per 1,000 cycles | top sign-off bench |
+| idle read latency, slice | at most 6 cycles | 6 | slice sign-off bench |
+| mutants caught, slice bench | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | slice sign-off mutants |
+| mutants caught, top bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | top sign-off mutants |
+| coverage, lines and branches | 90% at each level | slice 100% and 100%, top 99.6% and 97.9% | sign-off coverage |
+| slice setup and hold, every mode at SS, TT and FF, corrected grade | at least 0 | setup +6.6 ps, hold +10.3 ps | slice sign-off |
+| top setup and hold, sign-off, corrected grade | at least 0 | setup +14.6 ps at SS, hold +6.8 ps at FF, both modes | top sign-off |
+| top setup and hold, flat across the levels, corrected grade | at least 0 | setup +8.0 ps at SS, hold +7.1 ps at FF, both modes | own flat timing |
+| port registers' clock, sign-off bound | within 35.7 ps of the mean arrival | 27.0 ps at SS, 19.5 ps at TT, 15.3 ps at FF (0 of 3,661 over); slice 8.6 ps at most | both sign-offs, clocks |
+| router violations, unrouted nets | none | 0 and 0 at both levels | slice run K, top run 56, both sign-offs |
+| data slew | 90 ps | no pin over at either level, in the sign-off and in the flow's final extraction | both sign-offs' electrical checks; final stage of top run 56 |
+| clock-pin slew, every tree pin | 60 ps | slice 53.5 ps, top 56.9 ps at SS (all corners and modes) | own check |
+| skew, insertion | 60 ps in a slice, 120 ps across the levels, 650 ps | slice 33.0 ps; across the levels 45.1 ps; insertion 528.4 ps at SS | own check |
+| static IR drop | 3% in all, 0.6% in a slice, 2.4% at the top | slice 0.39% VDD, 0.56% VSS; top 1.25% VDD, 1.85% VSS with the slices' current; split 0.556% + 1.848% = 2.404% | both sign-offs and the own IR split |
+| power | | slice 134.39 mW; top 634.22 mW, the four slices included (the SRAMs' power is an estimate) | both sign-offs |
+| outline and area | slice 38,300 to 40,000 um2 at 2:1; top 1.9 to 2.1:1, at most 225,000 um2 | slice 278.2 x 140.3 um, 39,020 um2, 63.0%; top 673.9 x 331.9 um, 2.03:1, 223,655 um2 | own floorplan check |
+| port-stage rows | room for the input hold cells | 61.1% filled before hold repair (5,128 hold cells at the top after the tree) | own floorplan check; count on top run 56's tree database |
+| SLVT share | at most 32% of instances | slice 7.9%, top 17.1% | own Vt check |
+| reserved M6 tracks empty | no wire or via | none on 736 tracks (slice) and 1,472 (top, whole die width) | own check |
+| clock trunks on M5 and above, pin access aside | all | below M5 beyond 1.5 um of a pin: 0.0 um at both levels | own check |
+| scan chains | at most about 1,500 flops, every chain shifts | slice 1,257, top 1,463; 68 of 68 chains shift | own checks |
 
 ## Closed and open
 
-Closed: the specification, interface and integration notes (`doc/`), with the grade of
-release 1.1 and the port stages' clock arrival; the design review table with rows L12 (the
-grade) and V1 to V3; the two Murphi models (`make model`); the RTL of both levels, unchanged
-since release 1.0; both benches with their figures, coverage and mutant scores; the
-constraints by mode and the corrected grade script; synthesis and equivalence of both
-levels; the cross-shaped top floorplan with its own checks and planted faults; both levels
-closed under the corrected grade in the flow (slice +6.0 ps, top +4.1 ps in run 55 and +9.2
-ps in run 56) and in the whole sign-off's slack, IR drop, DRC, LVS and every check but one;
-the hand-off views and grade reports; scan shift through every chain, four-state reset,
-flat timing across the levels, clock-pin slew, skew and insertion; a clean-clone CI
-rehearsal of commit 9c3a33c (`runs/ci.rst`).
+Closed: release 1.1, signed off at both levels under the corrected grade by the
+clean-clone `make signoff` of commit 8807777 (`runs/release.rst`); the specification,
+interface and integration notes (`doc/`), with the grade of release 1.1 and the port
+stages' clock arrival; the design review table with rows L12 (the grade) and V1 to V3; the
+two Murphi models (`make model`); the RTL of both levels, unchanged since release 1.0; both
+benches with their figures, coverage and mutant scores; the constraints by mode and the
+corrected grade script; synthesis and equivalence of both levels; the cross-shaped top
+floorplan with its own checks and planted faults; the hand-off views and grade reports;
+scan shift through every chain, four-state reset, flat timing across the levels, clock-pin
+slew, skew and insertion; a clean-clone CI rehearsal of commit 9c3a33c (`runs/ci.rst`).
 
 Open:
 
-- **Release 1.1 is not signed off.** The second candidate's top fails the sign-off's bound
-  on port registers' clock arrival by 0.8 ps at SS (see Status). The fix is commit 133b1b4;
-  on top run 56 the sign-off's slack, IR and clocks checks alone pass (port registers 27.0 ps after the mean at SS), and the whole clean-checkout `make signoff` of a commit with it is still to be run.
-- The flat timing across the levels reads hold +0.8 ps at FF on run 55, at
-  `noc1_req_ready`'s output path, whose budget counts from the register nearest the mean
-  over the slices' registers too; it passes.
+- The top's hold at FF is +6.8 ps in the sign-off and +7.1 ps flat, inside the FCU's
+  event queue on a scan input; it passes.
 - The slice's VSS drop is 0.556% against its 0.6% share, at a clock buffer; release 1.0 read
   0.38%.
 - The slice's worst setup path (+6.0 ps in the flow, +6.6 ps in the sign-off) is
   `req_valid` into the input stage's clock gate, which the tree clocks early; the RTL stays
   frozen while it passes.
+- A clean `make signoff` writes the slice's views twice (the second time for the hand-off
+  step, from the same database and extraction), because the view stage lists the final
+  extraction among its inputs only where it exists when make starts; the two writings were
+  not compared.
+- The whole sign-off of top run 56 reads 1.248% and 1.848% of drop, where its IR check run
+  alone on the same layout read 1.20% and 1.64%; the cause was not looked into.
 - The SRAM macros have typical-only timing views, so paths through them and their power are
   estimates; the flow's own repair does not time TT, which the sign-off does; the sign-off's
-  DRC ran its deck on the windows that it draws (463 of the top's 2,312).
+  DRC ran its deck on the windows that it draws (84 of the slice's 420, 463 of the top's
+  2,312).
+- Design review row R10 keeps the drain time of 140 cycles that the review found; the
+  specification and the interface give about 225 cycles.
 - Weaknesses without a fix are in `doc/design_review.rst`, and the four mutant survivors in
   `doc/verification.rst`.
 
@@ -143,7 +146,7 @@ whole sign-off of each level with `--record` and 8 workers, the slice first, the
 project's checks on the final layouts, among them clock routing, clock slew, skew and
 insertion, flat timing across the levels, scan shift, four-state reset, the IR split,
 floorplan, Vt and copies, their planted faults and layout equivalence, then the hand-off
-views; 160 minutes on 15 cores for the second release 1.1 candidate), `make handoff` (GDS, DEF, LEF,
+views; 118 minutes on 15 cores for release 1.1), `make handoff` (GDS, DEF, LEF,
 Liberty and SPEF at SS, TT and FF, netlist and SDC of each mode for both levels, the grade
 and its timing reports, in `build/handoff/`; `doc/integration.rst`), `make grade-reports`,
 `make flat-timing`, `make model`
