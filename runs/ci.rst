@@ -221,3 +221,24 @@ the same machine. Its flow gate gave the figures of slice run K and top run 54::
     PASS lec-layout on ocm_slice ocm_top
 
 The slice's mutants took 150 s and the top's 648 s.
+
+Rehearsal of release 1.1
+------------------------
+
+``.ci/run`` on a fresh clone of commit 83e4593 (release 1.1 with its records and
+documents), with an empty build folder and an empty HOME, ran from 22:01:52 to 22:24:36
+(22 minutes 44 seconds) and passed, exit status 0. Its flow gate gave the figures of slice
+run K and top run 56 after routing::
+
+    PASS ocm_slice.flow_setup stage final, wns 6.0 ps
+    PASS ocm_slice.flow_hold stage final, hold wns 11.1 ps
+    PASS ocm_slice.flow_drc 0 router violations
+    PASS ocm_slice.flow_unrouted 0 unrouted nets
+    PASS ocm_top.flow_setup stage eco, wns 9.3 ps
+    PASS ocm_top.flow_hold stage eco, hold wns 7.2 ps
+    PASS ocm_top.flow_drc 0 router violations
+    PASS ocm_top.flow_unrouted 0 unrouted nets
+    PASS lec-layout on ocm_slice ocm_top
+
+The slice's mutants took 117 s and the top's 525 s. The ``FAIL`` lines in its log are the
+planted faults' own output, each caught.

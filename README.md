@@ -101,7 +101,7 @@ benches with their figures, coverage and mutant scores; the constraints by mode 
 corrected grade script; synthesis and equivalence of both levels; the cross-shaped top
 floorplan with its own checks and planted faults; the hand-off views and grade reports;
 scan shift through every chain, four-state reset, flat timing across the levels, clock-pin
-slew, skew and insertion; a clean-clone CI rehearsal of commit 9c3a33c (`runs/ci.rst`).
+slew, skew and insertion; a clean-clone CI rehearsal of commit 83e4593, with an empty HOME, in 23 minutes (`runs/ci.rst`).
 
 Open:
 
